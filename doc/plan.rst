@@ -1,0 +1,283 @@
+BM25 scoring unit: specification
+================================
+
+The BM25 scoring unit scores the posting lists of one query window against
+65,536 documents and returns the ``HEAP_DEPTH`` best documents with their
+scores. A chip carries four units, one for each LPDDR5X-8000 channel, and each
+unit runs on that channel controller's DFI clock, so postings cross no clock
+domain. The unit is built in ASAP7 at 1.0 GHz from one hardened partition,
+``bm25_part``, placed eight times under a top, ``bm25_unit``, that holds the
+posting router and the merge tree. The ports, command formats and ordering
+rules are in the interface document (*BM25 scoring unit: interface*); this
+document explains how the design meets them.
+
+Levels
+------
+
+=============  ============  ==========  =======================  ===================
+level          module        instances   cells (plan estimate)    macros
+=============  ============  ==========  =======================  ===================
+top            ``bm25_unit``  1          15,000 own               8 partitions
+partition      ``bm25_part``  8          27,000 each              10 ``fakeram_256x64``
+=============  ============  ==========  =======================  ===================
+
+Partition ``u_partN`` owns the documents whose doc ID bits [2:0] equal *N*,
+8,192 of them, which we call its shard. The shard index is doc ID [15:3].
+
+The kit's ``fakeram_256x64`` has a typical Liberty view only. Every SRAM
+timing figure in this document is therefore an estimate, and the macros carry
+a 10% derate at the slow and fast corners.
+
+Data flow
+---------
+
+A posting beat enters through a two-entry register slice, so
+``s_axis_tready`` comes from a flop. The router looks up the IDF of the
+beat's term slot in a 32-entry table and builds, for each partition, a 16-bit
+mask of the beat's valid postings that belong to it. It sends the whole beat
+down the spine as a sub-beat: the 16 postings as {lnorm, tf, shard index}
+(368 bits), the IDF, and each partition's own mask. A mask carries at most six
+postings, so a beat with more than six for one partition goes out as several
+sub-beats. With uniform doc IDs a partition gets two postings of a beat on
+average, and more than six in about one beat in 3,000.
+
+The router sends a sub-beat only when every partition has room in its intake
+queue for the postings that its mask sets. It keeps a credit count for each
+queue, lowered by each sub-beat and raised by the partition's
+``post_credit``. Each partition compacts its masked postings into a 32-entry
+intake queue, and two scoring lanes pop it. A lane reads the tf/length weight
+from its own copy of the 1,024-entry weight table (one 256x64 macro), takes
+entry {tf, lnorm}[1:0] of word {tf, lnorm}[9:2], multiplies it by the IDF in
+two stages, shifts right by 12 and saturates to 16 bits.
+
+A 2x8 crossbar pushes each lane's score into one of eight four-deep bank
+queues, chosen by shard index [2:0]. Each bank is one single-port 256x64
+macro holding four 16-bit accumulators a word (slot = shard index [4:3], word
+= shard index [12:5]), updated read-modify-write in four stages.
+
+==========  ====================================================================
+stage       bank read-modify-write
+==========  ====================================================================
+R0          queue head drives the word address through the address select; the
+            macro reads at the end of the cycle
+R1          read data is registered next to the macro
+A           slot select, forwarding from W and from the word written in the
+            previous cycle, saturating add
+W           the new word is written
+==========  ====================================================================
+
+The single port does one read and one write for every update, so a bank
+sustains one update every two cycles and eight banks give four a cycle, twice
+what the lanes deliver. A read issues only in a cycle without a write. The
+address select sits after the registers, because a register in front of the
+macro address would add a fifth cycle to a loop that may take four. Write data
+and write enable stay registered.
+
+A read can return a word that an older update has not yet written. Stage A
+therefore compares its word address with W and with the word written one
+cycle earlier, newest first, and takes the whole forwarded word, so an update
+to another slot of the same word is kept. For example, doc IDs 0x0100 and
+0x0140 fall in bank 0, word 1, slots 0 and 1. If the first is read in cycle 9
+and written at the end of cycle 12, and the second is read in cycle 11, the
+second finds the first's word in W during its A cycle and adds to it.
+
+A window end closes the window. Each partition waits until its queues, lanes
+and bank pipelines are empty, then reads every accumulator word, writes it
+back as zero and feeds its four scores into a systolic heap of ``HEAP_DEPTH``
+entries, one score a cycle. The heap orders by score and then by the lower
+shard index. After the last score it sends its list best first, one entry for
+each result credit from the merge tree. The merge tree has seven two-way
+nodes in three registered levels. Each column's leaf node sits in the spine
+between the column's two partitions, and the root at the east end forms the
+32-bit doc ID as the window base plus {shard index, partition}. The root
+sends exactly ``HEAP_DEPTH`` entries and sets ``m_axis_tlast`` on the last.
+The eight lists hold eight times that many, so afterwards every node takes
+and drops what is left until each list has shown ``res_last``. Only then do
+the partitions have all their result credits back and acknowledge the window
+end.
+
+Commands
+--------
+
+IDF and base writes apply at the router, so the beats after them see the new
+values. Weight writes and window ends go to all eight partitions as command
+sub-beats, and only once every intake credit is back. After a command the
+router sends nothing until every partition has pulsed ``part_ack`` for it. A
+pulse, not a level, is used so that the router never acts on a state that is a
+round trip old. A partition carries out a weight write once its intake queue
+and both lanes are empty, because a lane stalled on a full bank queue may
+still hold a weight read for an older posting.
+
+A window end is held until the previous window's last result beat has left
+``m_axis``, and the window base in force when the window end is accepted
+travels with that window to the root. A status read is held in the same way
+and then sends its own two-beat packet, so status and result beats never mix.
+
+Pipeline and latency
+--------------------
+
+The posting latency is counted from the cycle in which ``s_axis`` accepts a
+beat to the cycle in which the posting's bank write is issued, with no queue
+or bank conflict. The limit is 15 cycles, because the query scheduler drains
+windows by count.
+
+========  ==========================================================
+cycle     stage
+========  ==========================================================
+1         router: IDF read, masks, sub-beat register
+2         spine pipeline register
+3         partition port register
+4         intake compaction and queue write
+5 to 8    lane: queue pop and weight read, weight register, multiply,
+          saturate and bank queue write
+9 to 12   bank R0, R1, A, W
+========  ==========================================================
+
+The credit loop runs from the router's sub-beat register through the spine,
+the port register and the intake queue to a lane's pop, and back through the
+registered ``post_credit`` and one spine register. It takes seven to eight
+cycles. A cycle-level model of router, credits, intake queue, lanes and banks
+(``model/cycle_model.py``) gives the throughput for this loop with uniform
+doc IDs; the plan requires at least 14.3 postings a cycle from it before the
+intake is frozen, and the unit's limit is 14.0. A 24-entry queue falls below
+the limit, so 32 entries is the minimum depth.
+
+The final scan takes 8,192 cycles (one score a cycle), plus the heap's drain
+and the merge tree's three levels, against a limit of 8,400 cycles from the
+window end's acceptance to the last result beat.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low and must be held low for at least 8
+cycles. The top registers it twice and each partition twice again, so the
+partitions leave reset two cycles after the router. The minimum covers the
+four register stages and the two-stage credit return, so that no credit or
+acknowledgement sent before reset reaches a router that has already left it.
+Reset clears all control state, credits, queues, heaps, merge nodes, the IDF
+table, the window base and the BIST status. It does not clear the weight
+macros.
+
+After reset each partition writes zero to all 256 words of its eight banks at
+once (256 cycles) and then pulses ``part_ack``. The router leaves reset
+waiting for that pulse from all eight, and ``s_axis_tready`` stays low until
+it has them, so no beat is accepted while any partition is in reset or
+clearing.
+
+Modes and clocking
+------------------
+
+There is one clock, ``clk``, at 1.0 GHz. It enters the top at the middle of
+the south edge, between columns 1 and 2, so that the tree reaches the west
+stream registers and the east result registers over about the same distance.
+Port budgets count from the mean clock arrival at the registers, and the
+registers on port paths must lie within 30 ps of it.
+
+======  ========  ======================================  ===========================================
+mode    period    case analysis                           what is timed
+======  ========  ======================================  ===========================================
+func    1.0 ns    ``scan_en`` = 0, ``mbist_mode`` = 0     the scoring datapath, collars functional
+shift   10 ns     ``scan_en`` = 1, ``mbist_mode`` = 0     scan chains at 100 MHz
+bist    1.0 ns    ``scan_en`` = 0, ``mbist_mode`` = 1     BIST engines through the collars into the macros
+======  ========  ======================================  ===========================================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% on-chip variation on cells and nets, 10% on the typical-only
+SRAM views, and 30 ps setup and 8 ps hold uncertainty in every mode. The
+flow's own SDC leaves ``scan_en`` free, because case analysis with
+``scan_en`` = 1 on every clock gate's test pin stops OpenSTA from timing the
+gated registers in shift.
+
+============================  =============================
+port group                    budget (input and output delay)
+============================  =============================
+``s_axis_*``, ``rst_n``       400 ps in ``func`` and ``bist``
+``m_axis_*``                  500 ps in ``func`` and ``bist``
+every port in ``shift``       4.5 ns
+============================  =============================
+
+Test
+----
+
+Scan is full. The flow swaps every flop for the kit's ``SDFHx1`` after the
+floorplan and stitches chains by placement. Each partition has four chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``, and the top has four of its own. The
+top brings every partition chain out separately, so its ``scan_in`` and
+``scan_out`` are 36 bits wide: bits [3:0] are the top's chains and bits
+[4N+7:4N+4] those of ``u_partN``. Chains at each level are within 10% of each
+other and at most 2,000 flops. Clock gates are the kit's ``ICGx1`` behind
+the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+Memory BIST runs March C- (10 operations a word, 2,560 cycles for 256 words)
+on all 80 macros at once from one start. ``mbist_mode`` is a static pin that
+switches every collar to its partition's BIST engine. A rising
+``mbist_start`` passes through a two-flop synchronizer at the top and reaches
+all eight partitions after the same number of register stages. Each collar
+compares read data and keeps a sticky fail bit. A clean run must finish
+within 3,000 cycles of ``mbist_start``.
+
+While the synchronized ``mbist_mode`` is high the functional logic of router,
+partitions and merge tree is held in reset, so a window that is open when
+BIST starts is lost rather than finished on test data. When ``mbist_mode``
+falls, each partition runs the same clear sweep as after reset and
+acknowledges it. The weight tables hold test data after BIST and must be
+loaded again.
+
+Floorplan
+---------
+
+The sizes below are the plan's first cut from the estimates. They are
+recomputed from synthesis by the floorplan scripts, and the outline joins the
+limits at RTL freeze.
+
+**Partition.** The ten macros take 10 x 16.72 x 42 = 7,022 um2. With about
+4,000 um2 of cells at 53% utilization the outline is (7,022 + 4,000) / 0.53 =
+20,800 um2, about 172 x 121 um. About 2,400 um2 of the cell area is 6,500
+scan flops and 270 um2 is hold buffering at the macro pins, and cell area
+grows by 8 to 24% from the scan netlist to routing, so the outline is sized
+from the area after scan insertion and hold repair. All ports are on the
+north edge on M5. The eight bank macros form four mirrored pairs (MY and R0)
+along the south edge. Each pair shares one pin channel of about 6 um,
+because the macro pins are all on one side edge on M4 and each input needs
+room for about five hold buffers. The two weight macros form a fifth pair
+above the centre of the bank row, next to the lanes. Signals use M1 to M6,
+the grid has M1 and M2 rails with M5 and M6 straps, and the supply pins are
+on M6.
+
+**Top.** Four partitions of 172 um with 10 um channels and 10 um margins give
+4 x 172 + 3 x 10 + 2 x 10 = 738 um. Two rows of 121 um, a 73 um spine and two
+10 um margins give 335 um, a ratio of 2.2. The lower row (``u_part0`` to
+``u_part3``, west to east) is placed R0 and the upper row (``u_part4`` to
+``u_part7``) is flipped about x (MX), so every partition's ports face the
+spine. The monitor keep-out is a 30 x 30 um hard blockage with a 2 um halo
+(34 x 34 um), centred on the spine one third of the width from the west edge
+(x = 246 um). It blocks placement and M1 to M7 and falls within the span of
+column 1, so the partition master keeps its pins out of that x range (about
+37 to 71 um from its west edge) and the spine buses pass above and below it.
+
+The router sits at the west end by the stream pins. The sub-beat register has
+two copies, one west of the keep-out for columns 0 and 1 and one east of it
+for columns 2 and 3, so the 512-bit bus passes the keep-out once and no
+segment is longer than about 400 um. The merge root and the ``m_axis`` pins
+are at the east end. Test pins on the south edge reach the spine on M7 over
+the lower row, because the partitions use only M1 to M6. The top routes
+signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
+on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
+partition's M6 straps.
+
+Budgets
+-------
+
+=========================  ====================================================
+item                       budget
+=========================  ====================================================
+partition ports            set from the top floorplan in the partition's
+                           sign-off configuration, checked by flat timing
+SRAM paths                 25 ps setup slack in the flat extracted run, collars
+                           included
+static IR drop             2.0% at the top and 1.0% in a partition, 3 mW on
+                           each of the 80 SRAMs in the BIST case; the drops of
+                           the two levels add, so the 3% limit is split
+SLVT cells                 at most 32% at each level
+routing layers             partition M1 to M6, top M1 to M7, power M8 and M9
+=========================  ====================================================
