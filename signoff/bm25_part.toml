@@ -57,6 +57,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_*", "mbist_*"]
 modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,0 +1,58 @@
+# bm25_part for the implementation flow: func and bist paths together at 1 ns
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n post_valid post_cfg post_mask* post_data* post_idf* res_ready}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in* mbist_mode mbist_start}]
+set_load 5.0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so its arcs carry 10% instead of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# posting, command and result ports
+# The unit's share of the period is 600 ps, as in the functional mode.
+set outside [at_mean_arrival clk]
+set inputs [get_ports {rst_n post_valid post_cfg post_mask* post_data* post_idf* res_ready}]
+set outputs [get_ports {post_credit* part_ack res_valid res_last res_score* res_index*}]
+set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 600 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# test ports, with the functional pins' budget
+set test_inputs [get_ports {scan_in* mbist_start}]
+set test_outputs [get_ports {scan_out* mbist_done mbist_fail*}]
+set_input_delay {*}$outside -max 600 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 600 $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+
+# scan_en is left free, so that repair sees the gated registers and the
+# shift paths. It only changes around a shift at the 100 MHz scan clock, so
+# its setup gets the shift mode's window, ten flow periods less the test
+# budget of 4.5 ns, and its hold stays on the launch edge.
+set_input_delay {*}$outside -max 4500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# mbist_mode is static while a mode runs, and the sign-off constraints hold
+# it by case analysis. It stays free here so that both sides of the collars
+# are timed, and its own paths, into the synchronizer and the collar
+# selects, are only bounded to one period, as for an asynchronous input.
+set_input_delay -clock clk 0 [get_ports mbist_mode]
+set_max_delay -ignore_clock_latency -from [get_ports mbist_mode] 1000
+set_false_path -hold -from [get_ports mbist_mode]

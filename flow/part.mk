@@ -1,0 +1,145 @@
+# bm25_part: synthesis, floorplan, scan, power grid and placement
+include flow/common/tools.mk
+
+PART := $(BUILD)/bm25_part
+
+# RTL of the partition, from its design file where there is one
+ifneq ($(wildcard designs/bm25_part.json),)
+PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bm25_part.json"))["files"]))')
+ifeq ($(strip $(PART_RTL)),)
+$(error designs/bm25_part.json lists no files)
+endif
+else
+PART_RTL := \
+  rtl/bm25_pkg.sv \
+  rtl/sync_2ff.sv \
+  rtl/clock_gate.sv \
+  rtl/sram_256x64.sv \
+  rtl/sram_collar.sv \
+  rtl/part_reset.sv \
+  rtl/part_intake.sv \
+  rtl/score_lane.sv \
+  rtl/lane_crossbar.sv \
+  rtl/bank_queue.sv \
+  rtl/acc_bank.sv \
+  rtl/part_control.sv \
+  rtl/bank_sweep.sv \
+  rtl/heap_stage.sv \
+  rtl/topk_heap.sv \
+  rtl/mbist_engine.sv \
+  rtl/bm25_part.sv
+endif
+
+# floorplan
+# The outline holds the cells at 53% once scan, hold buffers at the macro
+# pins (about 270 um2) and the kit's 8 to 24% growth to routing are in, of
+# which we take the middle. A core margin of 2.16 um keeps the rows and
+# the M4 tracks on one grid, so the macros' pins stay on track.
+export PART_UTILIZATION := 0.53
+export PART_HOLD_AREA := 270
+export PART_ROUTING_GROWTH := 0.16
+export PART_CORE_MARGIN := 2.16
+
+# macros
+# A 6 um channel takes the pins of two banks with about five hold buffers
+# for each input. The band above the banks holds their queues and
+# read-modify-write registers.
+export PART_PIN_CHANNEL := 6.0
+export PART_BANK_BAND := 18.0
+export PART_ROW_HALO := 1.0
+
+# pins
+export PART_PIN_LAYER := M5
+export PART_PIN_KEEPOUT_MARGIN := 3.0
+
+# placement
+export PART_SIGNAL_LAYERS := M2-M6
+export PART_PLACE_DENSITY := 0.60
+
+PART_SETTINGS = $(PART_UTILIZATION) $(PART_HOLD_AREA) $(PART_ROUTING_GROWTH) $(PART_CORE_MARGIN) \
+  $(PART_PIN_CHANNEL) $(PART_BANK_BAND) $(PART_ROW_HALO) $(PART_PIN_LAYER) $(PART_PIN_KEEPOUT_MARGIN) \
+  $(PART_SIGNAL_LAYERS) $(PART_PLACE_DENSITY) threads=$(THREADS)
+
+$(PART)/%: export PART_BUILD := $(PART)
+$(PART)/%: export LIB_DIR := $(PART)/lib
+$(PART)/%: export THREADS := $(THREADS)
+
+PART_TIME = /usr/bin/time -f "$(@F) %e s %M kB" -a -o $(PART)/run_times.txt
+PART_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.tcl flow/common/report.tcl \
+  flow/common/check_supply.tcl
+PART_SDC := constraints/bm25_part_flow.sdc
+
+.PHONY: part-synth part-floorplan part-gpl part-place
+part-synth: $(PART)/1_synth.v
+part-floorplan: $(PART)/2_floorplan.odb
+part-gpl: $(PART)/3_1_gpl.odb
+part-place: $(PART)/3_place.odb
+
+# Liberty, unzipped from the platform
+$(PART)/lib/.unzipped: flow/common/unzip_liberty.sh
+	flow/common/unzip_liberty.sh $(PART)/lib
+	touch $@
+
+# synthesis
+$(PART)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(YOSYS_VERSION) flow/part/synth.tcl flow/common/asap7.tcl $(PART_RTL)
+
+$(PART)/1_synth.v: $(PART)/1_synth.stamp | $(PART)/lib/.unzipped
+	PART_RTL="$(PART_RTL)" TMPDIR=/tmp $(PART_TIME) $(YOSYS) -q -l $(PART)/1_synth.log -c flow/part/synth.tcl
+	python3 flow/common/cell_mix.py $(PART)/synth_stat.json >> $(PART)/synth_stat.txt
+
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+$(PART)/2_1_outline.stamp: $(PART)/1_synth.v FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_SETTINGS)" $(PART)/1_synth.v flow/part/floorplan.tcl \
+	  flow/common/floorplan.toml flow/common/figures.tcl $(PART_COMMON) $(PART_SDC)
+
+$(PART)/2_1_outline.odb: $(PART)/2_1_outline.stamp
+	$(PART_TIME) $(OPENROAD) -log $(PART)/2_1_outline.log flow/part/floorplan.tcl
+
+$(PART)/2_2_macros.stamp: $(PART)/2_1_outline.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_SETTINGS)" $(PART)/2_1_outline.odb flow/part/macros.py
+
+$(PART)/2_2_macros.odb: $(PART)/2_2_macros.stamp
+	$(PART_TIME) $(OPENROAD_PYTHON) -log $(PART)/2_2_macros.log flow/part/macros.py
+
+$(PART)/2_3_pins.stamp: $(PART)/2_2_macros.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_SETTINGS)" $(PART)/2_2_macros.odb flow/part/pins.py \
+	  flow/common/floorplan.toml
+
+$(PART)/2_3_pins.odb: $(PART)/2_3_pins.stamp
+	$(PART_TIME) $(OPENROAD_PYTHON) -log $(PART)/2_3_pins.log flow/part/pins.py
+
+$(PART)/2_4_scan.stamp: $(PART)/2_3_pins.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/2_3_pins.odb flow/part/scan_swap.py
+
+$(PART)/2_4_scan.odb: $(PART)/2_4_scan.stamp
+	$(PART_TIME) $(OPENROAD_PYTHON) -log $(PART)/2_4_scan.log flow/part/scan_swap.py
+
+$(PART)/2_floorplan.stamp: $(PART)/2_4_scan.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/2_4_scan.odb flow/part/pdn.tcl $(PART_COMMON)
+
+$(PART)/2_floorplan.odb: $(PART)/2_floorplan.stamp
+	$(PART_TIME) $(OPENROAD) -log $(PART)/2_5_pdn.log flow/part/pdn.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/2_floorplan.rpt
+
+# global placement and scan chains
+$(PART)/3_1_gpl.stamp: $(PART)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_SETTINGS)" $(PART)/2_floorplan.odb flow/part/global_place.tcl \
+	  flow/part/scan_stitch.py flow/part/check_gpl.tcl flow/common/check_macros.py $(PART_COMMON) $(PART_SDC)
+
+$(PART)/3_1_gpl.odb: $(PART)/3_1_gpl.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/3_1_gpl.log flow/part/global_place.tcl
+	$(PART_TIME) $(OPENROAD_PYTHON) -log $(PART)/3_1_stitch.log flow/part/scan_stitch.py
+	$(PART_TIME) $(OPENROAD) -log $(PART)/3_1_check.log flow/part/check_gpl.tcl
+	$(OPENROAD_PYTHON) flow/common/check_macros.py $(PART)/3_1_gpl_stitched.odb
+	mv $(PART)/3_1_gpl_stitched.odb $@
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/3_1_gpl.rpt
+
+# repair and detailed placement
+$(PART)/3_place.stamp: $(PART)/3_1_gpl.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_SETTINGS)" $(PART)/3_1_gpl.odb flow/part/place.tcl \
+	  $(PART_COMMON) $(PART_SDC)
+
+$(PART)/3_place.odb: $(PART)/3_place.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/3_place.log flow/part/place.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/3_place.rpt
