@@ -1,0 +1,39 @@
+// Spine register for the sub-beat bus, data gated by its valid
+module spine_stage #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Copies of this stage load the same data, and the keep on the
+  // processes stops synthesis from merging them across instances.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+  end
+
+endmodule
