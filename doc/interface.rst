@@ -113,18 +113,20 @@ The opcode is ``s_axis_tdata[7:0]``. Bits not named are ignored.
 Configuration state
 -------------------
 
-=================  ===========  ============  =========================================
-state              size         after reset   written by
-=================  ===========  ============  =========================================
-weight table       256 x 64     not cleared   weight write, into both lanes of every partition
-IDF table          32 x 16      zero          IDF write
-window base        32           zero          base write
-BIST status        80 + 1       zero          a BIST run
-=================  ===========  ============  =========================================
+=================  ===========  ============  ===============  =========================================
+state              size         after reset   after BIST       written by
+=================  ===========  ============  ===============  =========================================
+weight table       256 x 64     not cleared   test data        weight write, into both lanes of every partition
+IDF table          32 x 16      zero          zero             IDF write
+window base        32           zero          zero             base write
+BIST status        80 + 1       zero          the run's        a BIST run
+=================  ===========  ============  ===============  =========================================
 
 The weight tables are not cleared by reset and are overwritten by BIST, so
 they must be loaded after each reset and after each BIST run before postings
-are scored. Reading an unloaded word gives an undefined weight.
+are scored. Reading an unloaded word gives an undefined weight. The IDF
+table and window base are cleared while ``mbist_mode`` is high, because the
+router is held in reset then.
 
 Results
 -------
@@ -249,7 +251,9 @@ macros at once. A new rising edge restarts the run and clears the status.
 ``mbist_start`` must stay high for at least three cycles, and rise at least
 four cycles after ``mbist_mode``. ``mbist_done`` rises when every macro has
 finished, and ``mbist_fail`` when any read compared wrong. Both, and the 80
-fail bits, hold until the next start or reset. ``mbist_sel_fail`` shows the
+fail bits, hold until the next start or reset. A run cut short by
+``mbist_mode`` falling never sets ``mbist_done``, and its fail bits are not
+meaningful. ``mbist_sel_fail`` shows the
 fail bit of macro ``mbist_sel`` (0 for an index of 80 or more), and a status
 read returns all of them.
 
