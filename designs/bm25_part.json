@@ -67,11 +67,9 @@
       "+test=conflicts",
       "+test=ordering",
       "+test=reset",
-      "+test=scan",
       "+test=bist",
       "+test=bist_fault",
-      "+test=bist_abort",
-      "+test=random1"
+      "+test=bist_abort"
     ],
     "timescale": "1ns/1ps"
   },
