@@ -2,7 +2,7 @@
 package bm25_pkg;
 
   // list and queue sizes
-  localparam int HEAP_DEPTH   = 32;
+  localparam int HEAP_DEPTH   = 16;
   localparam int INTAKE_DEPTH = 32;
   localparam int MASK_MAX     = 6;
   localparam int RES_CREDITS  = 8;

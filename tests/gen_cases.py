@@ -412,6 +412,10 @@ def case_conflicts():
     # both lanes on bank 5 of u_part3
     case.spread_beats(case.distinct_docs(8, partition=3, bank=5), 8)
 
+    # Each part closes its own window, so that every scored document shows
+    # in a list of HEAP_DEPTH entries.
+    case.visible_window_end()
+
     # Three updates to one word at spacings 0 to 4 cycles of the lanes, on
     # one slot or on slots a, b, a. The first two of each also make the
     # two-update case.
@@ -424,6 +428,7 @@ def case_conflicts():
             for start in range(0, len(sequence), 16):
                 case.postings(sequence[start:start + 16], case.slot())
             scenario += 1
+    case.visible_window_end()
 
     # With an IDF of 0x1000 a score equals its weight, so sums can be set
     # exactly at the saturation limit.
@@ -456,15 +461,19 @@ def case_ordering():
     # unknown opcode that carries the same word address before both
     word_tf, word_lnorm = 3, 4
     case.ignored_command(address=weight_address(word_tf, word_lnorm))
-    case.postings([(doc, word_tf, word_lnorm + case.rng.randrange(4)) for doc in docs[0:5]], case.slot())
+    case.postings([(doc, word_tf, word_lnorm + case.rng.randrange(4)) for doc in docs[0:4]], case.slot())
     case.load_words([weight_address(word_tf, word_lnorm)], 0x200, 0xFFF)
-    case.postings([(doc, word_tf, word_lnorm + case.rng.randrange(4)) for doc in docs[5:10]], case.slot())
+    case.postings([(doc, word_tf, word_lnorm + case.rng.randrange(4)) for doc in docs[4:8]], case.slot())
 
     # IDF write directly behind postings of its slot
     slot = case.slot()
-    case.postings([case.scoring_posting(doc) for doc in docs[10:15]], slot)
+    case.postings([case.scoring_posting(doc) for doc in docs[8:12]], slot)
     case.idf_write(slot, case.rng.randint(0x400, 0xFFF))
-    case.postings([case.scoring_posting(doc) for doc in docs[15:20]], slot)
+    case.postings([case.scoring_posting(doc) for doc in docs[12:16]], slot)
+
+    # A window end here keeps every scored document of each window inside
+    # one list of HEAP_DEPTH entries.
+    case.visible_window_end()
 
     # a burst on bank 6 of u_part2 stalls a lane, and a new table directly
     # behind it must not reach the postings still waiting
@@ -474,7 +483,7 @@ def case_ordering():
     for _ in range(6):
         case.postings([(case.rng.choice(burst), word_tf, case.rng.randrange(4)) for _ in range(16)], case.slot())
     case.load_words([weight_address(word_tf, 0)], 0x200, 0xFFF)
-    case.postings([(doc, word_tf, case.rng.randrange(4)) for doc in docs[20:24]], case.slot())
+    case.postings([(doc, word_tf, case.rng.randrange(4)) for doc in docs[16:20]], case.slot())
 
     # under back-pressure, a window end behind a status read that is itself
     # directly behind postings, and a status read behind the window end
@@ -498,7 +507,7 @@ def case_reset():
     word_tf = 5
     case.load_words([weight_address(word_tf, 0)], 0x200, 0xFFF)
     case.load_scoring()
-    docs = case.distinct_docs(24)
+    docs = case.distinct_docs(HEAP_DEPTH)
     case.postings([(doc, word_tf, case.rng.randrange(4)) for doc in docs[:16]], case.slot())
     case.spread_beats(docs, 2)
 
@@ -519,7 +528,7 @@ def case_reset():
     word_tf = 7
     case.load_words([weight_address(word_tf, 0)], 0x200, 0xFFF)
     case.load_scoring()
-    docs = case.distinct_docs(20)
+    docs = case.distinct_docs(HEAP_DEPTH)
     case.postings([(doc, word_tf, case.rng.randrange(4)) for doc in docs[:16]], case.slot())
     case.spread_beats(docs, 2)
     case.visible_window_end()
@@ -612,7 +621,7 @@ def case_bist_abort():
 
     # the tables are loaded again and a window scores from clean banks
     case.load_scoring()
-    docs = case.distinct_docs(24)
+    docs = case.distinct_docs(HEAP_DEPTH)
     case.spread_beats(docs, 3)
     case.visible_window_end()
     case.finish()
