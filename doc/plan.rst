@@ -21,6 +21,11 @@ top            ``bm25_unit``  1          15,000 own               8 partitions
 partition      ``bm25_part``  8          27,000 each              10 ``fakeram_256x64``
 =============  ============  ==========  =======================  ===================
 
+``HEAP_DEPTH`` is 16, the smallest the specification accepts, because the
+first synthesis counted far more cells than the estimates: 39,591 for the
+partition at that depth and about 29,700 for the top's own logic, about
+339,000 cells for the unit as placed.
+
 Partition ``u_partN`` owns the documents whose doc ID bits [2:0] equal *N*,
 8,192 of them, which we call its shard. The shard index is doc ID [15:3].
 
@@ -121,30 +126,56 @@ beat to the cycle in which the posting's bank write is issued, with no queue
 or bank conflict. The limit is 15 cycles, because the query scheduler drains
 windows by count.
 
-========  ==========================================================
-cycle     stage
-========  ==========================================================
-1         router: IDF read, masks, sub-beat register
-2         spine pipeline register
-3         partition port register
-4         intake compaction and queue write
-5 to 8    lane: queue pop and weight read, weight register, multiply,
-          saturate and bank queue write
-9 to 12   bank R0, R1, A, W
-========  ==========================================================
+The plan budgeted 12 cycles. Two stages were added inside the partition to
+meet 1.0 GHz (a second intake cycle for the compaction of six postings, and
+a fifth lane stage for the multiply), so the router issues straight from the
+register slice to stay within the limit.
 
-The credit loop runs from the router's sub-beat register through the spine,
-the port register and the intake queue to a lane's pop, and back through the
-registered ``post_credit`` and one spine register. It takes seven to eight
-cycles. A cycle-level model of router, credits, intake queue, lanes and banks
-(``model/cycle_model.py``) gives the throughput for this loop with uniform
-doc IDs; the plan requires at least 14.3 postings a cycle from it before the
-intake is frozen, and the unit's limit is 14.0. A 24-entry queue falls below
-the limit, so 32 entries is the minimum depth.
+=========  ==============================================================
+cycle      stage
+=========  ==============================================================
+1          register slice, with the per-segment posting tallies
+2          router issue from the slice head: IDF read, masks, credit
+           check, sub-beat register (west and east copies)
+3          column spine register
+4          partition port register
+5          intake compaction into a six-entry staging register
+6          intake queue insert
+7          lane pop, weight address select, weight macro read
+8          weight register and entry select
+9 and 10   multiply in two stages, shift
+11         saturate, crossbar, bank queue push
+12 to 15   bank R0, R1, A, W
+=========  ==============================================================
 
-The final scan takes 8,192 cycles (one score a cycle), plus the heap's drain
-and the merge tree's three levels, against a limit of 8,400 cycles from the
-window end's acceptance to the last result beat.
+The bench measures 15 cycles, exactly the limit.
+
+The credit loop runs from the router's issue through the sub-beat, spine
+and port registers and the intake to a lane's pop, and back through the
+registered ``post_credit`` and one spine register. The cycle-level model of
+router, credits, intake queue, lanes and banks (``model/cycle_model.py``,
+seed 1, 20,000 cycles) gives, with uniform doc IDs:
+
+============================  ==========  ================
+credit loop                   queue       postings a cycle
+============================  ==========  ================
+seven cycles                  32 entries  14.69
+eight cycles (as modelled)    32 entries  14.56
+seven cycles                  24 entries  13.86
+eight cycles                  24 entries  13.47
+============================  ==========  ================
+
+The plan requires at least 14.3 from the model before the intake is frozen,
+and the unit's limit is 14.0, so 32 entries is the minimum depth. The bench
+measures 14.35 on the RTL, below the model because a lane's skid register
+costs a cycle after each bank-queue stall.
+
+The final scan takes 8,192 cycles (one score a cycle), plus the heap's
+settling and shift-out of ``HEAP_DEPTH`` entries and the merge tree's eight
+register stages to ``m_axis``, against a limit of 8,400 cycles from the
+window end's acceptance to the last result beat. The bench measures 8,254 to
+8,358, the highest where a window end waits in the register slice behind
+the previous window.
 
 Reset
 -----
@@ -226,9 +257,11 @@ loaded again.
 Floorplan
 ---------
 
-The sizes below are the plan's first cut from the estimates. They are
-recomputed from synthesis by the floorplan scripts, and the outline joins the
-limits at RTL freeze.
+The sizes below start from the plan's estimates. The floorplan scripts
+recompute them from synthesis, and the outline joins the limits at RTL
+freeze. With ``HEAP_DEPTH`` = 16 the partition synthesizes to 5,660 um2 of
+standard cells, not 4,000, and the scripts size it at 194.0 x 141.2 um and
+the top at 845.4 x 392.0 um (ratio 2.16).
 
 **Partition.** The ten macros take 10 x 16.72 x 42 = 7,022 um2. With about
 4,000 um2 of cells at 53% utilization the outline is (7,022 + 4,000) / 0.53 =

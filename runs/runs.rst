@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps setup
+uncertainty, with ideal clocks before the clock tree. Hold at placement is
+with ideal clocks and says little. Overflow and DRC count need global and
+detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`part_trial`
+     - ``bm25_part``
+     - 719a016, ``HEAP_DEPTH`` 32
+     - detailed placement
+     - -4.1
+     - -86.9
+     - +12.2
+     - not run
+     - not run
+     - 198.8 x 145.8 um, 49.7%
+   * - :doc:`latency`
+     - bench
+     - 719a016 and the unit's first RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - latency 16 cycles, limit 15
+   * - :doc:`heap_depth`
+     - ``bm25_part``
+     - 9a2af02, ``HEAP_DEPTH`` 16
+     - detailed placement
+     - -4.1
+     - -33.5
+     - +12.4
+     - not run
+     - not run
+     - 194.0 x 141.2 um, 50.0%
