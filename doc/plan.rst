@@ -23,8 +23,8 @@ partition      ``bm25_part``  8          27,000 each              10 ``fakeram_2
 
 ``HEAP_DEPTH`` is 16, the smallest the specification accepts, because the
 first synthesis counted far more cells than the estimates: 39,591 for the
-partition at that depth and about 29,700 for the top's own logic, about
-339,000 cells for the unit as placed.
+partition at that depth and about 30,700 for the top's own logic. As
+placed that is 8 x 38,683 + 33,929, about 343,000 cells for the unit.
 
 Partition ``u_partN`` owns the documents whose doc ID bits [2:0] equal *N*,
 8,192 of them, which we call its shard. The shard index is doc ID [15:3].
@@ -261,7 +261,7 @@ The sizes below start from the plan's estimates. The floorplan scripts
 recompute them from synthesis, and the outline joins the limits at RTL
 freeze. With ``HEAP_DEPTH`` = 16 the partition synthesizes to 5,660 um2 of
 standard cells, not 4,000, and the scripts size it at 194.0 x 141.2 um and
-the top at 845.4 x 392.0 um (ratio 2.16).
+the top at 826.0 x 382.9 um (ratio 2.16).
 
 **Partition.** The ten macros take 10 x 16.72 x 42 = 7,022 um2. With about
 4,000 um2 of cells at 53% utilization the outline is (7,022 + 4,000) / 0.53 =

@@ -40,3 +40,10 @@ The four scan chains held 1,941 flops each, within the 2,000 limit but
 close to it. No clock tree, routing or extraction was run, so hold and the
 SRAM path margin of 25 ps are not judged here.
 
+
+The flow's own checks after global placement (``flow/part/check_gpl.tcl``
+and the supply and macro checks in ``flow/common``) were each seen to fail
+once during this work, on an SDC name that matched nothing, an unconstrained
+endpoint, an overlapping and an off-grid macro, and an unconnected supply
+pin. The off-grid case was real: the 16.72 um macro width is not a whole
+number of sites, and the macro script now snaps to the site grid.

@@ -50,3 +50,13 @@ detailed routing, which no run has reached yet.
      - not run
      - not run
      - 194.0 x 141.2 um, 50.0%
+   * - :doc:`unit_trial`
+     - ``bm25_unit``
+     - 9a2af02, ``HEAP_DEPTH`` 16
+     - detailed placement, no scan
+     - -11.6
+     - -58.9
+     - +4.6
+     - not run
+     - not run
+     - 826.0 x 382.9 um

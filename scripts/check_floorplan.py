@@ -232,7 +232,7 @@ def check_keepout():
     found = False
     for blockage in placement:
         box = blockage.getBBox()
-        if abs(um(box.dx()) - size) < 0.5 and abs(um(box.xMin() + box.xMax()) / 2 - centre_x) < 1.0:
+        if abs(um(box.getDX()) - size) < 0.5 and abs(um(box.xMin() + box.xMax()) / 2 - centre_x) < 1.0:
             found = True
     if not found:
         miss(f"no {size:.0f} x {size:.0f} um placement blockage centred at x = {centre_x:.1f} um")
@@ -396,7 +396,8 @@ dbu = block.getDefUnits()
 if len(arguments) == 4 and arguments[2] == "--inject":
     inject(arguments[3])
 
-check_utilization()
+if level == "bm25_part":
+    check_utilization()
 check_slvt()
 check_layers(level)
 if level == "bm25_part":

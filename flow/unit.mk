@@ -1,0 +1,141 @@
+# bm25_unit: partition views, synthesis, floorplan, power grid and placement
+include flow/common/tools.mk
+
+UNIT := $(BUILD)/bm25_unit
+UNIT_VIEWS := $(UNIT)/views
+
+# RTL of the unit, from its design file where there is one. The partition's
+# own top is left out, because synthesis takes it from its views.
+ifneq ($(wildcard designs/bm25_unit.json),)
+UNIT_ALL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bm25_unit.json"))["files"]))')
+else
+UNIT_ALL_RTL := $(sort $(wildcard rtl/*.sv))
+endif
+UNIT_RTL := $(filter-out rtl/bm25_part.sv,$(filter rtl/%,$(UNIT_ALL_RTL)))
+ifeq ($(strip $(UNIT_RTL)),)
+$(error no RTL for bm25_unit)
+endif
+
+# partition views
+# The views come from the partition's placed database until it is routed:
+# make part-abstract UNIT_PART_STAGE=6_final then takes the routed one.
+UNIT_PART_STAGE ?= 3_place
+UNIT_PART_DB := $(BUILD)/bm25_part/$(UNIT_PART_STAGE).odb
+UNIT_CORNERS := slow typical fast
+
+# floorplan
+export UNIT_CORE_MARGIN := 1.08
+export UNIT_TRACK_USE := 0.6
+export UNIT_CONTROL_WIRES := 40
+
+# regions
+export UNIT_REGION_DENSITY := 0.3
+export UNIT_REGION_MIN_LENGTH := 10.0
+
+# power grid
+export UNIT_BUMP_PITCH := 50.0
+
+# placement
+export UNIT_SIGNAL_LAYERS := M2-M7
+export UNIT_PLACE_DENSITY := 0.50
+
+UNIT_SETTINGS = $(UNIT_CORE_MARGIN) $(UNIT_TRACK_USE) $(UNIT_CONTROL_WIRES) $(UNIT_REGION_DENSITY) \
+  $(UNIT_REGION_MIN_LENGTH) $(UNIT_BUMP_PITCH) $(UNIT_SIGNAL_LAYERS) $(UNIT_PLACE_DENSITY) threads=$(THREADS)
+
+$(UNIT)/%: export UNIT_BUILD := $(UNIT)
+$(UNIT)/%: export UNIT_VIEWS := $(UNIT_VIEWS)
+$(UNIT)/%: export LIB_DIR := $(UNIT)/lib
+$(UNIT)/%: export THREADS := $(THREADS)
+
+UNIT_TIME = /usr/bin/time -f "$(@F) %e s %M kB" -a -o $(UNIT)/run_times.txt
+UNIT_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.tcl flow/common/report.tcl
+UNIT_SDC := constraints/bm25_unit_flow.sdc
+UNIT_PART_VIEWS := $(UNIT_VIEWS)/bm25_part.lef $(foreach corner,$(UNIT_CORNERS),$(UNIT_VIEWS)/bm25_part_$(corner).lib)
+
+.PHONY: part-abstract unit-synth unit-floorplan unit-gpl unit-place
+part-abstract: $(UNIT_PART_VIEWS)
+unit-synth: $(UNIT)/1_synth.v
+unit-floorplan: $(UNIT)/2_floorplan.odb
+unit-gpl: $(UNIT)/3_1_gpl.odb
+unit-place: $(UNIT)/3_place.odb
+
+# Liberty, unzipped from the platform
+$(UNIT)/lib/.unzipped: flow/common/unzip_liberty.sh
+	flow/common/unzip_liberty.sh $(UNIT)/lib
+	touch $@
+
+# partition views, one corner a session
+$(UNIT_VIEWS)/bm25_part_%.stamp: $(UNIT_PART_DB) FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT_PART_DB) flow/unit/abstract.tcl flow/unit/part_view.sdc flow/common/asap7.tcl
+
+$(UNIT_VIEWS)/bm25_part_%.lib: $(UNIT_VIEWS)/bm25_part_%.stamp | $(UNIT)/lib/.unzipped
+	VIEW_CORNER=$* VIEW_DIR=$(UNIT_VIEWS) PART_DB=$(UNIT_PART_DB) \
+	  $(UNIT_TIME) $(OPENROAD) -log $(UNIT_VIEWS)/bm25_part_$*.log flow/unit/abstract.tcl
+
+$(UNIT_VIEWS)/bm25_part.lef: $(UNIT_VIEWS)/bm25_part_slow.lib
+
+.PRECIOUS: $(UNIT_VIEWS)/bm25_part_%.stamp
+
+# synthesis
+$(UNIT)/1_synth.stamp: $(UNIT_VIEWS)/bm25_part_slow.lib FORCE
+	@$(STAMP) $@ $(YOSYS_VERSION) flow/unit/synth.tcl flow/common/asap7.tcl $(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_RTL)
+
+$(UNIT)/1_synth.v: $(UNIT)/1_synth.stamp | $(UNIT)/lib/.unzipped
+	UNIT_RTL="$(UNIT_RTL)" UNIT_PART_LIB=$(UNIT_VIEWS)/bm25_part_slow.lib TMPDIR=/tmp \
+	  $(UNIT_TIME) $(YOSYS) -q -l $(UNIT)/1_synth.log -c flow/unit/synth.tcl
+	python3 flow/common/cell_mix.py $(UNIT)/synth_stat.json >> $(UNIT)/synth_stat.txt
+
+# floorplan: outline and spine, partitions and keep-out, pins, regions, taps and power grid
+$(UNIT)/2_1_outline.stamp: $(UNIT)/1_synth.v $(UNIT_PART_VIEWS) FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/1_synth.v $(UNIT_PART_VIEWS) \
+	  flow/unit/floorplan.tcl flow/common/floorplan.toml flow/common/figures.tcl $(UNIT_COMMON) $(UNIT_SDC)
+
+$(UNIT)/2_1_outline.odb: $(UNIT)/2_1_outline.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/2_1_outline.log flow/unit/floorplan.tcl
+
+$(UNIT)/2_2_blocks.stamp: $(UNIT)/2_1_outline.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/2_1_outline.odb $(UNIT)/floorplan.toml flow/unit/blocks.py \
+	  flow/common/floorplan.toml
+
+$(UNIT)/2_2_blocks.odb: $(UNIT)/2_2_blocks.stamp
+	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_2_blocks.log flow/unit/blocks.py
+
+$(UNIT)/2_3_pins.stamp: $(UNIT)/2_2_blocks.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/2_2_blocks.odb flow/unit/pins.py flow/common/floorplan.toml
+
+$(UNIT)/2_3_pins.odb: $(UNIT)/2_3_pins.stamp
+	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_3_pins.log flow/unit/pins.py
+
+$(UNIT)/2_4_regions.stamp: $(UNIT)/2_3_pins.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_3_pins.odb $(UNIT)/floorplan.toml \
+	  flow/unit/regions.py flow/common/floorplan.toml
+
+$(UNIT)/2_4_regions.odb: $(UNIT)/2_4_regions.stamp
+	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_4_regions.log flow/unit/regions.py
+
+$(UNIT)/2_floorplan.stamp: $(UNIT)/2_4_regions.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_4_regions.odb flow/unit/pdn.tcl \
+	  flow/common/check_supply.tcl flow/common/asap7.tcl
+
+$(UNIT)/2_floorplan.odb: $(UNIT)/2_floorplan.stamp
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/2_5_pdn.log flow/unit/pdn.tcl
+	$(OPENROAD_PYTHON) flow/common/check_macros.py $@
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/2_floorplan.rpt
+
+# global placement
+$(UNIT)/3_1_gpl.stamp: $(UNIT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_floorplan.odb $(UNIT_VIEWS)/bm25_part_slow.lib \
+	  flow/unit/global_place.tcl $(UNIT_COMMON) $(UNIT_SDC)
+
+$(UNIT)/3_1_gpl.odb: $(UNIT)/3_1_gpl.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_1_gpl.log flow/unit/global_place.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/3_1_gpl.rpt
+
+# repair and detailed placement
+$(UNIT)/3_place.stamp: $(UNIT)/3_1_gpl.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/3_1_gpl.odb $(UNIT_VIEWS)/bm25_part_slow.lib \
+	  flow/unit/place.tcl $(UNIT_COMMON) $(UNIT_SDC)
+
+$(UNIT)/3_place.odb: $(UNIT)/3_place.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_place.log flow/unit/place.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/3_place.rpt

@@ -1,0 +1,41 @@
+# Abstract views of the placed or routed bm25_part, one corner a session
+source flow/common/asap7.tcl
+set_thread_count $::env(THREADS)
+
+set corner $::env(VIEW_CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+set database $::env(PART_DB)
+set views $::env(VIEW_DIR)
+
+foreach file [asap7_liberty $kit_corner] {
+  read_liberty $file
+}
+read_liberty $asap7_sram_liberty
+read_db $database
+
+# Only the clock is constrained here. A driving cell on clk would be counted
+# into every arc of the view, and the top adds its own uncertainty and derates.
+read_sdc flow/unit/part_view.sdc
+
+# parasitics by stage
+if {![regexp {^(\d+)_} [file tail $database] -> stage]} {
+  error "cannot tell the flow stage of $database"
+}
+source $asap7_dir/setRC.tcl
+if {$stage >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  write_spef $views/bm25_part_$corner.spef
+  read_spef $views/bm25_part_$corner.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -library_name bm25_part_$corner -cell_name bm25_part $views/bm25_part_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/bm25_part.lef
+}

@@ -1,0 +1,61 @@
+# bm25_unit repair and detailed placement
+source flow/common/asap7.tcl
+source flow/common/strict_sdc.tcl
+source flow/common/report.tcl
+set build $::env(UNIT_BUILD)
+set_thread_count $::env(THREADS)
+
+foreach lib [asap7_liberty SS] {
+  read_liberty $lib
+}
+read_liberty $::env(UNIT_VIEWS)/bm25_part_slow.lib
+read_liberty $asap7_sram_liberty
+read_db $build/3_1_gpl.odb
+read_sdc constraints/bm25_unit_flow.sdc
+source flow/common/rc.tcl
+set_dont_use $asap7_dont_use
+set_routing_layers -signal $::env(UNIT_SIGNAL_LAYERS)
+
+# The spine regions guide global placement only. Repair buffers join no
+# group, and the regions cover the spine, so legalization would have to
+# push every new buffer out of the spine.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# one tie cell at every constant pin
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# port buffers and electrical repair
+# The partition views give their pins no slew limit, so the kit's 320 ps
+# is set on the whole design, or long nets into the partitions stay unbuffered.
+buffer_ports
+set_max_transition 320 [current_design]
+estimate_parasitics -placement
+repair_design
+
+# setup repair at the slow corner
+# Buffer removal is left out, because it leaves long spine nets unbuffered.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_design
+
+# legal placement
+# Repair puts some buffers of long nets over the partitions, where there are
+# no rows, and the nearest row can be half a partition's height away.
+detailed_placement -max_displacement {80 80}
+
+# slews that legalization moved out of bounds
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {80 80}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $build/3_place_timing.rpt
+write_db $build/3_place.odb

@@ -1,0 +1,128 @@
+# Flat timing of bm25_unit with its eight partitions (sta -no_init -exit scripts/flat_timing.tcl)
+set out build/flat_timing
+set signoff_out build/signoff
+set modes {func shift bist}
+set corners {slow SS fast FF}
+set partitions 8
+set sram_margin 25.0
+
+set unit_netlist $signoff_out/bm25_unit/layout/final.v
+set part_netlist $signoff_out/bm25_part/layout/final.v
+proc spef {level kit_corner} {
+  return $::signoff_out/$level/parasitics/$kit_corner.spef
+}
+
+# inputs
+set missing {}
+if {![file isdirectory build/bm25_unit/lib]} {
+  lappend missing build/bm25_unit/lib
+}
+foreach file [list $unit_netlist $part_netlist] {
+  if {![file exists $file]} {
+    lappend missing $file
+  }
+}
+foreach {corner kit_corner} $corners {
+  foreach level {bm25_unit bm25_part} {
+    if {![file exists [spef $level $kit_corner]]} {
+      lappend missing [spef $level $kit_corner]
+    }
+  }
+}
+foreach mode $modes {
+  if {![file exists constraints/bm25_unit_$mode.sdc]} {
+    lappend missing constraints/bm25_unit_$mode.sdc
+  }
+}
+if {[llength $missing]} {
+  puts "flat_timing: FAIL, inputs missing (run signoff on both routed levels first):"
+  foreach file $missing {
+    puts "  $file"
+  }
+  exit 1
+}
+
+# Every mode and corner, each in an sta session of its own
+# The modes differ in their SDC, and with one corner a session the fast
+# corner's clock-to-output stays apart from the slow one's.
+if {![info exists ::env(FLAT_MODE)]} {
+  file mkdir $out
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+  set failed 0
+  set summary [open $out/summary.txt w]
+  foreach mode $modes {
+    foreach {corner kit_corner} $corners {
+      set ::env(FLAT_MODE) $mode
+      set ::env(FLAT_CORNER) $corner
+      if {[catch {exec sta -no_init -no_splash -threads $threads -exit [info script] > $out/${mode}_$corner.log 2>@1}]} {
+        set failed 1
+      }
+      set result [exec tail -1 $out/${mode}_$corner.log]
+      puts $result
+      puts $summary $result
+    }
+  }
+  close $summary
+  puts [expr {$failed ? "flat_timing: FAIL" : "flat_timing: PASS"}]
+  exit $failed
+}
+
+# One mode at one corner
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set kit_corner [dict get $corners $corner]
+set asap7_dir $::env(FLOW_HOME)/platforms/asap7
+set ::env(LIB_DIR) build/bm25_unit/lib
+source flow/common/asap7.tcl
+
+foreach file [asap7_liberty $kit_corner] {
+  read_liberty $file
+}
+read_liberty $asap7_sram_liberty
+read_verilog $part_netlist
+read_verilog $unit_netlist
+link_design bm25_unit
+
+read_spef [spef bm25_unit $kit_corner]
+for {set index 0} {$index < $partitions} {incr index} {
+  read_spef -path u_part$index [spef bm25_part $kit_corner]
+}
+
+# The SDC counts port budgets from the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/bm25_unit_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set report $out/${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# SRAM paths, into and out of every macro, collars included
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]]
+set sram_slack 1e30
+if {$mode eq "func"} {
+  foreach side {-to -from} {
+    set paths [find_timing_paths -path_delay max $side $sram_pins -group_path_count 1]
+    foreach path $paths {
+      set sram_slack [expr {min($sram_slack, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  report_checks -path_delay max -through $sram_pins -group_path_count 10 -digits 1 >> $report
+}
+
+set faults {}
+if {$setup < 0} {
+  lappend faults setup
+}
+if {$hold < 0} {
+  lappend faults hold
+}
+if {$mode eq "func" && $sram_slack < $sram_margin} {
+  lappend faults "SRAM paths under $sram_margin ps"
+}
+set sram_text [expr {$mode eq "func" ? [format " sram %.1f ps" $sram_slack] : ""}]
+puts [format "flat_timing %s %s: setup %.1f ps, hold %.1f ps%s, %s" $mode $corner $setup $hold $sram_text \
+  [expr {[llength $faults] ? "FAIL ([join $faults {, }])" : "PASS"}]]
+exit [expr {[llength $faults] ? 1 : 0}]
