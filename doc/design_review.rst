@@ -27,7 +27,8 @@ First round
      - serious
      - After the root's last entry every node takes and drops both inputs
        until each has shown ``res_last``. Partitions acknowledge only then.
-     - ``windows``: back-to-back windows, each list against the model
+     - ``windows``: back-to-back windows, each list against the model;
+       passes
    * - DR-02
      - A weight write one beat behind a posting beat is sent on an idle level
        that is a round trip old, so the posting reads the new table. Next
@@ -36,28 +37,31 @@ First round
      - The level is replaced by a ``part_ack`` pulse. After any command the
        router sends nothing until all eight partitions have acknowledged it.
        Commands go out only with every credit back.
-     - ``ordering``: weight write and window end directly behind postings
+     - ``ordering``: weight write and window end directly behind postings;
+       passes
    * - DR-03
      - Two updates to one word two issue slots apart. The second reads the
        old word after the first has left W, and writes slot 0 back stale.
      - serious
      - Stage A compares against W and against the word written in the
        previous cycle, newest first, and takes the whole word.
-     - ``conflicts``: two and three updates to one word at spacings 0 to 4
+     - ``conflicts``: two and three updates to one word at spacings 0 to 4;
+       passes
    * - DR-04
      - A bank queue holds three entries and both lanes push to it. The fifth
        push overwrites a pending update about once every 450 cycles.
      - serious
      - Lane 1 pushes to the same bank only with two entries free.
      - ``conflicts``: both lanes on one bank, and an overflow assertion in
-       the bank queue
+       the bank queue; passes
    * - DR-05
      - The intake queue was sized for a four-cycle credit loop. With the
        pipeline's seven or eight cycles a 24-entry queue gives 13.9 postings a
        cycle.
      - minor
      - 32 entries. The cycle model is run with the loop as built.
-     - cycle model, and ``workload`` (``postings_per_cycle``)
+     - cycle model (14.56) and ``workload`` (``postings_per_cycle`` 14.35);
+       passes
    * - DR-06
      - Postings, window end N, base write, window end N+1 with no postings.
        Window end N+1 goes out during window N's scan and its base is applied
@@ -65,7 +69,7 @@ First round
      - serious
      - A window end waits for the previous one's acknowledgement and last
        result beat. The base in force at the window end travels with it.
-     - ``windows``: an empty window with a base change
+     - ``windows``: an empty window with a base change; passes
    * - DR-07
      - The top's reset pipeline is two stages shorter than the partitions'.
        The router raises ``s_axis_tready`` and takes beats while the
@@ -74,14 +78,14 @@ First round
      - The router leaves reset waiting for ``part_ack`` from every partition
        after its clear sweep.
      - ``reset``: ``s_axis_tvalid`` high through reset, and an access in the
-       first cycle after
+       first cycle after; passes
    * - DR-08
      - BIST cut short at cycle 800 leaves most bank words at all ones, and
        the next window returns them.
      - serious
      - The clear sweep also runs after ``mbist_mode`` falls. The weight
        tables must be loaded again after BIST.
-     - ``bist_abort``: BIST stopped part way, then a scored window
+     - ``bist_abort``: BIST stopped part way, then a scored window; passes
    * - DR-09
      - With ``scan_en`` = 1 on every clock gate test pin, OpenSTA passes no
        edge, so the flow leaves gated registers untimed in shift.
@@ -95,21 +99,23 @@ First round
      - serious
      - The address reaches the macro through a select after the registers.
        Write data and enable stay registered.
-     - ``latency`` (``posting_latency_cycles``), and flat extracted timing of
-       the SRAM paths (not yet run)
+     - ``latency`` (``posting_latency_cycles`` 15, at the limit), and flat
+       extracted timing of the SRAM paths (not yet run)
    * - DR-11
      - One sub-beat register within 400 um of every partition must sit east
        of the keep-out, so about 1,130 wires pass the keep-out twice.
      - minor
      - Two copies of the sub-beat register, west and east of the keep-out.
-     - top global route next to the keep-out (not yet run)
+     - top placement has the two copies west and east of the keep-out;
+       global route not yet run
    * - DR-12
      - The cell area estimate leaves 0.081 um2 for each non-scan cell, and
        growth to routing gives 54.5 to 57.6% against 53%.
      - minor
      - The outline is sized from the area after scan insertion and hold
        repair.
-     - floorplan check of utilization on the routed partition (not yet run)
+     - floorplan check of utilization: 50.0% placed; routed partition not
+       yet run
 
 Second round
 ------------
@@ -130,14 +136,15 @@ Second round
      - serious
      - A partition starts a weight write only when its intake queue and both
        lanes are empty, and acknowledges it after the write.
-     - ``ordering``: a same-bank burst directly followed by a weight write
+     - ``ordering``: a same-bank burst directly followed by a weight write;
+       passes
    * - DR-14
      - With ``res_ready`` registered inside the partition, a plain
        valid/ready handshake takes an entry twice or drops entries in flight.
      - serious
      - ``res_ready`` is a one-cycle credit pulse. Each leaf input has an
        eight-entry queue, and the partition sends one entry per credit.
-     - ``windows`` with random ``m_axis_tready``
+     - ``windows`` with random ``m_axis_tready``; passes
    * - DR-15
      - ``clk`` on the west edge must reach the east ``m_axis`` registers
        738 um away with 470 ps left after the output budget.
@@ -145,7 +152,7 @@ Second round
      - ``clk`` enters at the middle of the south edge, between columns 1
        and 2. Port budgets count from the mean clock arrival at the
        registers, and the port registers must sit within 30 ps of it.
-     - top clock tree and sign-off ``clocks`` (not yet run)
+     - top clock tree and sign-off ``clocks`` (not yet run); open
    * - DR-16
      - BIST entered during a window's scan. The clear sweep after BIST
        pulses ``part_ack``, the router takes it for the window end's and
@@ -154,11 +161,11 @@ Second round
      - While synchronized ``mbist_mode`` is high, the functional state of
        router, partitions and merge tree is held in reset. The open window
        is lost.
-     - ``bist_abort``: BIST entered mid-scan, then a scored window
+     - ``bist_abort``: BIST entered mid-scan, then a scored window; passes
    * - DR-17
      - A status read behind a window end puts status beats between result
        beats, and ``m_axis`` has no stream ID.
      - serious
      - A status read waits until every earlier result beat has left, then
        sends its own packet ending in ``tlast``. Later results follow it.
-     - ``ordering``: both orders under back-pressure
+     - ``ordering``: both orders under back-pressure; passes
