@@ -49,6 +49,9 @@ Timing is at the slow corner with OCV and uncertainty, before the clock tree.
 - The project's own checks that need a routed design: flat timing across
   both levels in all three modes, the SRAM path margin, a scan shift
   simulation through all 36 chains, and the top's chain stitching.
+- The unit's own logic has 8,033 flops, so its four chains would average
+  2,008 flops against the limit of 2,000. The top needs 33 fewer flops, or
+  the chain rule needs a decision, before its scan can be stitched.
 - The cell count is 48% over the plan's 231,000 at the smallest accepted
   heap depth (runs/heap_depth.rst). The locked planned sizes (`cells`
   54,000 for the partition and 30,000 for the top) are twice the
