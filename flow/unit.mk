@@ -65,16 +65,19 @@ $(UNIT)/lib/.unzipped: flow/common/unzip_liberty.sh
 	touch $@
 
 # partition views, one corner a session
+UNIT_VIEW_SESSION = VIEW_CORNER=$(1) VIEW_DIR=$(UNIT_VIEWS) PART_DB=$(UNIT_PART_DB) \
+  $(UNIT_TIME) $(OPENROAD) -log $(UNIT_VIEWS)/bm25_part_$(1).log flow/unit/abstract.tcl
+
 $(UNIT_VIEWS)/bm25_part_%.stamp: $(UNIT_PART_DB) FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT_PART_DB) flow/unit/abstract.tcl flow/unit/part_view.sdc flow/common/asap7.tcl
 
-$(UNIT_VIEWS)/bm25_part_%.lib: $(UNIT_VIEWS)/bm25_part_%.stamp | $(UNIT)/lib/.unzipped
-	VIEW_CORNER=$* VIEW_DIR=$(UNIT_VIEWS) PART_DB=$(UNIT_PART_DB) \
-	  $(UNIT_TIME) $(OPENROAD) -log $(UNIT_VIEWS)/bm25_part_$*.log flow/unit/abstract.tcl
-
-$(UNIT_VIEWS)/bm25_part.lef: $(UNIT_VIEWS)/bm25_part_slow.lib
-
 .PRECIOUS: $(UNIT_VIEWS)/bm25_part_%.stamp
+
+$(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_VIEWS)/bm25_part.lef &: $(UNIT_VIEWS)/bm25_part_slow.stamp | $(UNIT)/lib/.unzipped
+	$(call UNIT_VIEW_SESSION,slow)
+
+$(UNIT_VIEWS)/bm25_part_%.lib: $(UNIT_VIEWS)/bm25_part_%.stamp | $(UNIT)/lib/.unzipped
+	$(call UNIT_VIEW_SESSION,$*)
 
 # synthesis
 $(UNIT)/1_synth.stamp: $(UNIT_VIEWS)/bm25_part_slow.lib FORCE
@@ -119,7 +122,7 @@ $(UNIT)/2_floorplan.stamp: $(UNIT)/2_4_regions.odb FORCE
 
 $(UNIT)/2_floorplan.odb: $(UNIT)/2_floorplan.stamp
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/2_5_pdn.log flow/unit/pdn.tcl
-	$(OPENROAD_PYTHON) flow/common/check_macros.py $@
+	$(OPENROAD_PYTHON) flow/common/check_macros.py $@ || { rm -f $@; exit 1; }
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/2_floorplan.rpt
 
 # global placement

@@ -28,9 +28,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "bm25_part"
-lef = "build/bm25_part/views/bm25_part.lef"
+lef = "build/bm25_unit/views/bm25_part.lef"
 gds = "build/bm25_part/6_final.gds"
-lib = { slow = "build/bm25_part/views/bm25_part_slow.lib", typical = "build/bm25_part/views/bm25_part_typical.lib", fast = "build/bm25_part/views/bm25_part_fast.lib" }
+lib = { slow = "build/bm25_unit/views/bm25_part_slow.lib", typical = "build/bm25_unit/views/bm25_part_typical.lib", fast = "build/bm25_unit/views/bm25_part_fast.lib" }
 
 # scan added by the flow
 [[inserted]]
