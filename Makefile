@@ -25,7 +25,7 @@ function:
 
 # early sign-off of constraints and taps
 .PHONY: early
-early: part-place unit-synth
+early: part-place part-abstract unit-synth
 	signoff run signoff/bm25_part.toml -j $(THREADS) --early $(BUILD)/bm25_part/3_place.odb --out $(SIGNOFF_OUT)/bm25_part.early
 	signoff run signoff/bm25_unit.toml -j $(THREADS) --early $(BUILD)/bm25_unit/1_synth.v --out $(SIGNOFF_OUT)/bm25_unit.early
 
