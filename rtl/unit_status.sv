@@ -17,7 +17,10 @@ module unit_status
   logic                   selected;
 
   // macro m = 10N + j
+  // The collars keep their fail bits sticky until the next start or reset,
+  // so the status read takes them as they are, without a copy here.
   assign fail_flat = part_fail;
+  assign fail_bits = fail_flat;
   assign selected  = (mbist_sel < 7'(UNIT_MACROS)) ? fail_flat[mbist_sel] : 1'b0;
 
   always_ff @(posedge clk) begin
@@ -25,12 +28,10 @@ module unit_status
       mbist_done     <= 1'b0;
       mbist_fail     <= 1'b0;
       mbist_sel_fail <= 1'b0;
-      fail_bits      <= '0;
     end else begin
       mbist_done     <= &part_done;
       mbist_fail     <= |fail_flat;
       mbist_sel_fail <= selected;
-      fail_bits      <= fail_flat;
     end
   end
 
