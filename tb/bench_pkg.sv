@@ -21,6 +21,7 @@ package bench_pkg;
   localparam logic [7:0] OP_PROBE       = 8'h0d;
   localparam logic [7:0] OP_THROUGHPUT  = 8'h0e;
   localparam logic [7:0] OP_LOCATE      = 8'h0f;
+  localparam logic [7:0] OP_PROBE_BEHIND = 8'h10;
 
   localparam logic [31:0] HEADER_MAGIC = 32'hb25_0001;
 
@@ -35,6 +36,10 @@ package bench_pkg;
 
   localparam int MACROS_MAX = 128;
 
+  // March C- on 256 words: w0, then r0w1 and r1w0 up, r0w1 and r1w0 down, r0
+  localparam int MARCH_WORDS = 256;
+  localparam int MARCH_OPS   = 10 * MARCH_WORDS;
+
   // macro registry
   int macro_count = 0;
   string macro_path [MACROS_MAX];
@@ -45,6 +50,14 @@ package bench_pkg;
   int fault_address = 0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
+
+  // March C- seen at the macro pins while mbist_mode is high
+  bit march_on = 1'b0;
+  bit march_armed [MACROS_MAX];
+  bit march_down [MACROS_MAX];
+  int march_step [MACROS_MAX];
+  int march_errors = 0;
+  string march_message = "";
 
   // write reports
   int unsigned write_count [MACROS_MAX];
@@ -77,6 +90,78 @@ package bench_pkg;
       log_address.push_back(int'(address));
       log_data.push_back(data);
     end
+  endfunction
+
+  function automatic void march_fault(int id, string message);
+    if (march_errors == 0) march_message = $sformatf("%s %s", macro_path[id], message);
+    march_errors = march_errors + 1;
+  endfunction
+
+  function automatic void march_mode(bit on);
+    march_on = on;
+    for (int id = 0; id < MACROS_MAX; id++) march_armed[id] = 1'b0;
+  endfunction
+
+  function automatic void march_restart();
+    for (int id = 0; id < MACROS_MAX; id++) begin
+      march_armed[id] = 1'b1;
+      march_step[id] = 0;
+    end
+  endfunction
+
+  // Every enabled cycle of a macro in BIST mode must be the next operation
+  // of its run. The first and last elements may go either way, and the
+  // first address of each decides.
+  function automatic void note_access(int id, logic write, logic [7:0] address, logic [63:0] data);
+    int position;
+    int element;
+    int word;
+    int op;
+    bit want_write;
+    bit want_one;
+    bit down;
+    int want_address;
+    if (!march_on || id >= MACROS_MAX) return;
+    if (!march_armed[id]) begin
+      march_fault(id, "enabled in BIST mode with no run started");
+      return;
+    end
+    if (march_step[id] >= MARCH_OPS) begin
+      march_fault(id, "enabled after the last operation of its run");
+      return;
+    end
+
+    position = march_step[id];
+    if (position < MARCH_WORDS) begin
+      element = 0;
+      word = position;
+      op = 0;
+    end else if (position < 9 * MARCH_WORDS) begin
+      element = 1 + (position - MARCH_WORDS) / (2 * MARCH_WORDS);
+      word = ((position - MARCH_WORDS) % (2 * MARCH_WORDS)) / 2;
+      op = position % 2;
+    end else begin
+      element = 5;
+      word = position - 9 * MARCH_WORDS;
+      op = 0;
+    end
+
+    want_write = (element == 0) || (op == 1);
+    want_one = (element == 1 || element == 3);
+    if (word == 0 && (element == 0 || element == 5)) march_down[id] = (address == 8'(MARCH_WORDS - 1));
+    case (element)
+      1, 2: down = 1'b0;
+      3, 4: down = 1'b1;
+      default: down = march_down[id];
+    endcase
+    want_address = down ? MARCH_WORDS - 1 - word : word;
+
+    if (write !== want_write || int'(address) != want_address || (want_write && data !== {64{want_one}}))
+      march_fault(id, $sformatf("operation %0d is a %s of word %0d, expected a %s of word %0d",
+                                position, write ? "write" : "read", address,
+                                want_write ? (want_one ? "write of ones" : "write of zeros") : "read",
+                                want_address));
+    march_step[id] = position + 1;
   endfunction
 
   function automatic logic [63:0] read_word(int id, logic [7:0] address, logic [63:0] stored);

@@ -281,6 +281,12 @@ module bm25_tb;
     end
   end
 
+  // BIST operations at the macro pins
+
+  always @(posedge clk) begin
+    if (march_errors > 0) fail($sformatf("March C- at the macro pins: %s", march_message));
+  end
+
   // m_axis checker
 
   task automatic check_beat(logic [63:0] data, logic user, logic last);
@@ -413,7 +419,8 @@ module bm25_tb;
     start_sweep_tracking(1'b1);
   endtask
 
-  task automatic run_probe(logic [511:0] data, logic [7:0] user, int doc, logic [15:0] score, bit timed);
+  task automatic run_probe(logic [511:0] data, logic [7:0] user, int doc, logic [15:0] score, bit timed,
+                           bit behind);
     real accepted_at;
     int partition;
     int bank;
@@ -421,7 +428,7 @@ module bm25_tb;
     int id;
     if (!bank_set_known) fail("probe before the banks are known");
     s_axis_tvalid = 1'b0;
-    repeat (PROBE_SPAN) next_cycle();
+    if (!behind) repeat (PROBE_SPAN) next_cycle();
     clear_log();
     log_enable = 1'b1;
     send_beat(data, user, 0, accepted_at);
@@ -501,6 +508,7 @@ module bm25_tb;
     status_pins_checked = 1'b0;
     status_known = 1'b0;
     mbist_start = 1'b1;
+    march_restart();
     if (!arg[8]) begin
       repeat (hold) next_cycle();
       mbist_start = 1'b0;
@@ -535,6 +543,9 @@ module bm25_tb;
     int set_count;
     int set_index;
     if (mbist_done !== 1'b1) fail("mbist_done low after the run");
+    for (int id = 0; id < macro_count; id++)
+      if (march_step[id] != MARCH_OPS)
+        fail($sformatf("%s made %0d of the %0d March C- operations", macro_path[id], march_step[id], MARCH_OPS));
     for (int sel = 0; sel < 128; sel++) begin
       mbist_sel = 7'(sel);
       repeat (SEL_SETTLE) next_cycle();
@@ -717,13 +728,14 @@ module bm25_tb;
         OP_MODE: begin
           s_axis_tvalid = 1'b0;
           mbist_mode = arg[0];
+          march_mode(arg[0]);
           if (!arg[0]) start_sweep_tracking(1'b0);
         end
         OP_BIST_START: run_bist(arg);
         OP_BIST_CHECK: check_bist();
         OP_FAULT: apply_fault(arg);
-        OP_PROBE, OP_LOCATE: begin
-          run_probe(data, user, int'(arg[15:0]), arg[31:16], op == OP_PROBE);
+        OP_PROBE, OP_LOCATE, OP_PROBE_BEHIND: begin
+          run_probe(data, user, int'(arg[15:0]), arg[31:16], op != OP_LOCATE, op == OP_PROBE_BEHIND);
           stim_beats++;
         end
         OP_THROUGHPUT: begin

@@ -31,6 +31,7 @@ module fakeram_256x64 (
   // macro gives no guarantee for its output then and the design must not use it.
   always @(posedge clk) begin
     if (ce_in) begin
+      note_access(id, we_in, addr_in, wd_in);
       if (we_in) begin
         mem[addr_in] <= wd_in;
         note_write(id, addr_in, wd_in, $realtime);

@@ -31,6 +31,7 @@ OP_FAULT = 0x0C
 OP_PROBE = 0x0D
 OP_THROUGHPUT = 0x0E
 OP_LOCATE = 0x0F
+OP_PROBE_BEHIND = 0x10
 
 HEADER_MAGIC = 0x0B250001
 FLAG_BIST_STATUS = 1 << 0
@@ -45,6 +46,9 @@ SCAN_CYCLES = 9000
 SWEEP_CYCLES = 400
 BIST_CYCLES = 3000
 COMMAND_CYCLES = 40
+
+# idle cycles on each side of a probe, as in tb/bm25_tb.sv
+PROBE_SPAN = 24
 
 # Scoring words use tf 0 to 14 and lnorm 0 to 7, and fillers use tf 15 with
 # lnorm 60 to 63, whose word holds four zero weights.
@@ -218,17 +222,18 @@ class Case:
     def random_fault(self, kind, partition, which):
         self.fault(kind, partition, which, self.rng.randrange(256), self.rng.randrange(64), self.rng.randrange(2))
 
-    def probe(self, doc, tf, lnorm, slot, timed=True):
+    def probe(self, doc, tf, lnorm, slot, timed=True, behind=False):
         """A lone posting, checked at its bank write. Untimed ones only tell
-        the bench which macro is that bank."""
+        the bench which macro is that bank. One sent behind follows the
+        previous beat directly instead of an idle span."""
         table_index = (tf << bm.LNORM_W) | lnorm
         word = self.loaded[table_index // bm.ENTRIES_PER_WORD]
         weight = (word >> (bm.WEIGHT_W * (table_index % bm.ENTRIES_PER_WORD))) & 0xFFFF
         postings = [(0, 0, 0, 0)] * bm.POSTINGS_PER_BEAT
         postings[self.rng.randrange(bm.POSTINGS_PER_BEAT)] = (doc, tf, lnorm)
         tdata, tuser = self.posting_data(postings, slot)
-        self.record(OP_PROBE if timed else OP_LOCATE, doc | (bm.score(weight, self.idf[slot]) << 16),
-                    tuser, tdata, cycles=60)
+        op = OP_PROBE_BEHIND if behind else (OP_PROBE if timed else OP_LOCATE)
+        self.record(op, doc | (bm.score(weight, self.idf[slot]) << 16), tuser, tdata, cycles=60)
         self.unit.beat(tdata, tuser)
         self.collect()
 
@@ -258,6 +263,25 @@ class Case:
 
     def slot(self):
         return self.rng.choice(sorted(self.idf))
+
+    def strongest_posting(self):
+        """The (score, tf, lnorm, slot) of the highest single posting."""
+        best = (0, 0, 0, 0)
+        for address, word in self.loaded.items():
+            for entry in range(bm.ENTRIES_PER_WORD):
+                index = address * bm.ENTRIES_PER_WORD + entry
+                weight = (word >> (bm.WEIGHT_W * entry)) & 0xFFFF
+                for slot, idf in self.idf.items():
+                    value = bm.score(weight, idf)
+                    if value > best[0]:
+                        best = (value, index >> bm.LNORM_W, index & ((1 << bm.LNORM_W) - 1), slot)
+        return best
+
+    def unscored_docs(self, count, partition):
+        """Documents of one partition that have no score yet."""
+        docs = [doc for doc in self.distinct_docs(4 * count, partition=partition)
+                if doc not in self.unit.accumulators]
+        return docs[:count]
 
     def random_doc(self):
         return self.rng.getrandbits(16)
@@ -353,6 +377,14 @@ def case_latency():
     for partition, bank in places:
         doc = make_doc(partition, bank, case.rng.randrange(4), case.rng.randrange(1, 256))
         case.probe(*case.scoring_posting(doc), case.slot())
+
+    # An unknown opcode has no effect, so a lone posting directly behind one
+    # keeps the same latency. Word 0 is still clear in every bank.
+    for partition in case.rng.sample(range(8), 4):
+        doc = make_doc(partition, case.rng.randrange(8), case.rng.randrange(4), 0)
+        case.idle(PROBE_SPAN)
+        case.ignored_command()
+        case.probe(*case.scoring_posting(doc), case.slot(), behind=True)
     case.finish()
     return case
 
@@ -366,7 +398,21 @@ def case_windows():
     # two back-to-back windows of uniform traffic, with invalid postings and
     # unknown opcodes mixed in
     case.uniform_beats(150, invalid_rate=0.05, command_rate=0.03)
+
+    # Seven documents end above the rest of the first window, three in
+    # u_part7 ahead of four in u_part3. The leaf node of column 3 then takes
+    # u_part7's entries first while u_part3's merge queue fills.
+    value, tf, lnorm, slot = case.strongest_posting()
+    count = max(case.unit.accumulators.values()) // value + 1
+    if (count + 1) * value > bm.SCORE_MAX:
+        raise AssertionError("windows: the leading documents would saturate")
+    leaders = [(doc, count + 1) for doc in case.unscored_docs(3, 7)]
+    leaders += [(doc, count) for doc in case.unscored_docs(4, 3)]
+    postings = [(doc, tf, lnorm) for doc, repeats in leaders for _ in range(repeats)]
+    for start in range(0, len(postings), bm.POSTINGS_PER_BEAT):
+        case.postings(postings[start:start + bm.POSTINGS_PER_BEAT], slot)
     case.window_end()
+
     case.uniform_beats(150, invalid_rate=0.05, command_rate=0.03)
     case.window_end()
 
@@ -409,11 +455,35 @@ def case_conflicts():
     case.reset()
     case.load_scoring()
 
-    # both lanes on bank 5 of u_part3
-    case.spread_beats(case.distinct_docs(8, partition=3, bank=5), 8)
+    # With an IDF of 0x1000 a score equals its weight, so sums can be set
+    # exactly at the saturation limit.
+    exact_slot, full_slot = 30, 31
+    case.idf_write(exact_slot, 0x1000)
+    case.idf_write(full_slot, 0xFFFF)
+    exact_values = [30000, 35535, 35536, 32767]
+    case.weight_write(weight_address(14, 8), pack_word(exact_values))
+    case.weight_write(weight_address(14, 12), pack_word([0xFFFF, 40000, 30000, 1]))
+    exact = {value: (14, 8 + entry) for entry, value in enumerate(exact_values)}
 
-    # Each part closes its own window, so that every scored document shows
-    # in a list of HEAP_DEPTH entries.
+    # The merge keeps 16 of the 128 list entries, so this first window after
+    # reset puts 15 documents in u_part0 to bring its lower heap stages out.
+    # The scan takes shard indices 0, 8, 16, 24, 1 and 9 first, and all six
+    # are scored. Shards 480 and 512 tie at a score of 15 and differ in index
+    # bit 9, and shard 6400 comes later with 45 and moves both down a stage.
+    docs = [make_doc(0, bank, slot, word)
+            for word, slot, bank in [(1, 2, 3), (3, 0, 5), (6, 3, 1), (9, 1, 6), (12, 2, 2), (14, 0, 7), (200, 0, 0)]]
+    case.postings([(docs[0], *exact[30000]), (docs[0], *exact[35535]),
+                   (docs[1], *exact[30000]), (docs[1], *exact[35536]),
+                   (docs[2], *exact[32767]), (docs[2], *exact[32767])], exact_slot)
+    case.postings([(docs[3], 14, 12), (docs[4], 14, 13), (docs[4], 14, 13),
+                   (docs[5], 14, 12), (docs[5], 14, 15), (docs[6], 14, 15), (docs[6], 14, 15),
+                   (docs[6], 14, 15), (make_doc(0, 0, 0, 15), 14, 15), (make_doc(0, 0, 0, 16), 14, 15)],
+                  full_slot)
+    case.postings([(make_doc(0, 1, slot, 0), *exact[30000]) for slot in range(2)], exact_slot)
+
+    # Both lanes on word 0 of bank 0, the first word that the scan reads,
+    # directly followed by the window end.
+    case.spread_beats([make_doc(0, 0, slot, 0) for slot in range(4)], 8)
     case.visible_window_end()
 
     # Three updates to one word at spacings 0 to 4 cycles of the lanes, on
@@ -428,24 +498,6 @@ def case_conflicts():
             for start in range(0, len(sequence), 16):
                 case.postings(sequence[start:start + 16], case.slot())
             scenario += 1
-    case.visible_window_end()
-
-    # With an IDF of 0x1000 a score equals its weight, so sums can be set
-    # exactly at the saturation limit.
-    exact_slot, full_slot = 30, 31
-    case.idf_write(exact_slot, 0x1000)
-    case.idf_write(full_slot, 0xFFFF)
-    exact_values = [30000, 35535, 35536, 32767]
-    case.weight_write(weight_address(14, 8), pack_word(exact_values))
-    case.weight_write(weight_address(14, 12), pack_word([0xFFFF, 40000, 30000, 1]))
-    exact = {value: (14, 8 + entry) for entry, value in enumerate(exact_values)}
-    docs = case.distinct_docs(7)
-    case.postings([(docs[0], *exact[30000]), (docs[0], *exact[35535]),
-                   (docs[1], *exact[30000]), (docs[1], *exact[35536]),
-                   (docs[2], *exact[32767]), (docs[2], *exact[32767])], exact_slot)
-    case.postings([(docs[3], 14, 12), (docs[4], 14, 13), (docs[4], 14, 13),
-                   (docs[5], 14, 12), (docs[5], 14, 15), (docs[6], 14, 15), (docs[6], 14, 15),
-                   (docs[6], 14, 15)], full_slot)
     case.visible_window_end()
     case.finish()
     return case
@@ -528,7 +580,10 @@ def case_reset():
     word_tf = 7
     case.load_words([weight_address(word_tf, 0)], 0x200, 0xFFF)
     case.load_scoring()
-    docs = case.distinct_docs(HEAP_DEPTH)
+
+    # Twelve of the documents are in u_part1, so that its list shows past
+    # the tenth entry.
+    docs = case.distinct_docs(12, partition=1) + case.distinct_docs(4)
     case.postings([(doc, word_tf, case.rng.randrange(4)) for doc in docs[:16]], case.slot())
     case.spread_beats(docs, 2)
     case.visible_window_end()

@@ -15,25 +15,37 @@ see a new input at the edge that samples it.
 
 `tb/fakeram_256x64.sv` is the macro model for the bench and for gate-level
 simulation. It writes words whole, returns a pseudo-random word when read with
-`ce_in` low, and reports every write through `tb/bench_pkg.sv`. From those
-reports the bench learns which 64 macros are accumulator banks (the ones the
-clear sweep zeroes), times each posting to its bank write, and checks that
-the sweep has finished before `s_axis_tready` rises. The same package can
-hold one cell of one macro stuck at 0 or 1.
+`ce_in` low, and reports every enabled cycle through `tb/bench_pkg.sv`. From
+those reports the bench learns which 64 macros are accumulator banks (the ones
+the clear sweep zeroes), times each posting to its bank write, checks that the
+sweep has finished before `s_axis_tready` rises, and follows each macro
+through March C- while `mbist_mode` is high. The same package can hold one
+cell of one macro stuck at 0 or 1.
 
 ## Runs
 
 | plusargs | what it checks |
 |---|---|
 | `+test=workload` | 1,500 beats of uniform random postings with `s_axis_tvalid` always high, then a window end; `postings_per_cycle`, the result list, `scan_cycles` |
-| `+test=latency` | one lone posting to each of the 64 banks; `posting_latency_cycles`, the word and address written |
-| `+test=windows` | two back-to-back windows of uniform traffic with invalid postings and unknown opcodes, a base write during the merge, and an empty window whose doc IDs wrap past 2^32, all with `m_axis_tready` high 70% of cycles |
-| `+test=conflicts` | both lanes on one bank, three updates to one word at lane spacings of 0 to 4 cycles on one slot or two, and sums at and over 65,535 |
+| `+test=latency` | one lone posting to each of the 64 banks, then four lone postings each directly behind an unknown opcode; `posting_latency_cycles`, the word and address written |
+| `+test=windows` | two back-to-back windows of uniform traffic with invalid postings and unknown opcodes, the first ending with three documents of `u_part7` above four of `u_part3`, a base write during the merge, and an empty window whose doc IDs wrap past 2^32, all with `m_axis_tready` high 70% of cycles |
+| `+test=conflicts` | sums at and over 65,535 and both lanes on word 0 of one bank directly ahead of the window end, with 15 of the 16 entries from `u_part0`, then three updates to one word at lane spacings of 0 to 4 cycles on one slot or two |
 | `+test=ordering` | a weight write and an IDF write directly behind postings that use them, a same-bank burst directly followed by a weight write, unknown opcodes that carry a live weight address, and a status read on each side of a window end with `m_axis_tready` high half the time |
-| `+test=reset` | reset in mid-traffic with `s_axis_tvalid` held high and a weight write as the first beat after it, then a reset of exactly eight cycles while a result packet is part way out |
+| `+test=reset` | reset in mid-traffic with `s_axis_tvalid` held high and a weight write as the first beat after it, then a reset of exactly eight cycles while a result packet is part way out, and a window with 12 of its entries from `u_part1` |
 | `+test=bist` | a clean BIST run; `bist_cycles`, the 80 fail bits on `mbist_sel_fail`, and status reads before and after |
 | `+test=bist_fault` | a stuck cell in bank 5 of `u_part2`, in each weight table of `u_part6` and then in all 80 macros, seen on `mbist_sel_fail`, `mbist_fail` and in the status read, and the status cleared by the next start and by reset |
 | `+test=bist_abort` | BIST entered during a window's scan, BIST stopped part way with an open window, then a scored window from clean banks |
+
+A window of random documents shows only the first two or three entries of
+each partition's list, because the merge tree keeps 16 of 128. Some windows
+therefore give one partition most of the result, so that its lower heap
+stages reach `m_axis`. The first window of `conflicts` is also the first scan
+after reset. Its scan starts on six scored shard indices (0, 8, 16, 24, 1 and
+9), two shards of equal score that differ in index bit 9 (480 and 512) are
+moved down a stage by a later entry (shard 6400), and the window end follows
+a burst on word 0 of bank 0, which is the first word that the scan reads. In
+`windows`, the leaf node of column 3 takes the entries of `u_part7` first, so
+the merge queue of `u_part3` fills behind them.
 
 Apart from the result lists, these checks run in every run:
 
@@ -41,7 +53,11 @@ Apart from the result lists, these checks run in every run:
 - `s_axis_tready` stays low until every bank has been written with zero at all 256 words, and no weight table is written by the reset sweep,
 - a beat offered on `m_axis` is held unchanged until it is taken,
 - `mbist_done`, `mbist_fail` and `mbist_sel_fail` are low after reset and hold the last checked BIST status,
+- while `mbist_mode` is high, every enabled cycle of a macro is the next March C- operation of its run (the address, read or write, and the all-zero or all-one word), no macro is enabled before a start or after its last operation, and every macro has made all 2,560 operations when `mbist_done` is checked,
 - a run that misses one of the limits below prints `BENCH FAIL`.
+
+The March C- elements that may run either way (the first w0 and the last r0)
+take their direction from the first address of the element.
 
 | figure | limit | measured as |
 |---|---|---|
@@ -49,6 +65,38 @@ Apart from the result lists, these checks run in every run:
 | `posting_latency_cycles` | at most 15 | rising edges from the beat's acceptance to the edge at which the bank macro takes the write |
 | `scan_cycles` | at most 8,400 | edges from the window end's acceptance to the last result beat, over windows with `m_axis_tready` high throughout |
 | `bist_cycles` | at most 3,000 | edges from the rise of `mbist_start` to the edge at which `mbist_done` rises |
+
+The latency limit holds for a posting directly behind an unknown opcode too,
+because such a beat has no effect.
+
+## Mutants
+
+Every survivor of the mutant check gets a test that kills it, unless no
+port can show the change. Two survivors of the unit's draw are of that kind.
+
+**`rtl/spine_return.sv:14`, bit 5 of the reset value of `g_column[0].u_return`
+stuck at 1.** Bit 5 is `ack_return[4]`, the acknowledge of `u_part4`. The
+register and the router's reset flop take the same input, so they leave reset
+at the same edge, and the router then sees one false acknowledge from
+`u_part4` in its first cycle. At that time the router is waiting for the eight
+clear sweeps and only collects acknowledges. Every partition leaves reset (or
+BIST) in the same cycle and sweeps 256 words, and every column returns its
+acknowledges through one register of this kind, so the real acknowledge of
+`u_part4` arrives in the same cycle as the other seven. The wait therefore
+ends in the same cycle with or without the early bit.
+
+**`rtl/acc_bank.sv:182`, `read_request | write_request` stuck at 1 in
+`u_part1.g_bank[1]`.** `write_address` then follows `sweep_word` in every
+cycle without an update in stage A, instead of holding. The address is used
+only in a cycle of `write_pending` or `scan_read`, and in every such cycle it
+was loaded at the edge before (from stage A, or from a sweep request), except
+for the zero write of the scan, which comes two edges after its request. The
+scan serves bank b at steps 32w + 4b and `sweep_word` changes only every 32
+steps, so the reload in between takes the same word. The one cycle that
+differs is the first after `mbist_mode` falls, when `write_pending` can still
+be high from a BIST write and the collar writes BIST data to `write_address`.
+The clear sweep that follows writes zero to every word before
+`s_axis_tready` rises, so the stray word is never read.
 
 ## Using it
 
