@@ -25,7 +25,8 @@ function:
 
 # early sign-off of constraints and taps
 .PHONY: early
-early: part-place part-abstract unit-synth
+early:
+	$(MAKE) part-place part-abstract unit-synth UNIT_PART_STAGE=3_place
 	signoff run signoff/bm25_part.toml -j $(THREADS) --early $(BUILD)/bm25_part/3_place.odb --out $(SIGNOFF_OUT)/bm25_part.early
 	signoff run signoff/bm25_unit.toml -j $(THREADS) --early $(BUILD)/bm25_unit/1_synth.v --out $(SIGNOFF_OUT)/bm25_unit.early
 
@@ -34,6 +35,33 @@ early: part-place part-abstract unit-synth
 floorplan-check: part-place
 	scripts/check_floorplan.sh bm25_part $(BUILD)/bm25_part/3_place.odb
 
+# scan shift through every chain of the placed partition
+.PHONY: scan-shift
+scan-shift: part-place
+	scripts/scan_shift/scan_shift.py $(BUILD)/bm25_part/3_place.odb --out $(BUILD)/scansim --threads 4
+
 # the CI test command
 .PHONY: test
 test: model-test function early floorplan-check
+
+# full sign-off: both levels to GDS, the sign-off command, then our own checks
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did. Results are listed in build/signoff/summary.txt.
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+SIGNOFF_STEP = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
+
+.PHONY: signoff
+signoff:
+	$(MAKE) part-final
+	$(MAKE) unit-final
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_SUMMARY)
+	$(call SIGNOFF_STEP,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(THREADS) --out $(BUILD)/signoff/bm25_part)
+	$(call SIGNOFF_STEP,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) --out $(BUILD)/signoff/bm25_unit)
+	$(call SIGNOFF_STEP,flat_timing,THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl)
+	$(call SIGNOFF_STEP,scan_shift,scripts/scan_shift/scan_shift.py $(BUILD)/bm25_part/6_final.odb $(BUILD)/bm25_unit/6_final.odb --out $(BUILD)/scansim --threads 4)
+	$(call SIGNOFF_STEP,xcheck_reset,scripts/xcheck_reset.sh)
+	$(call SIGNOFF_STEP,floorplan_part,scripts/check_floorplan.sh bm25_part $(BUILD)/bm25_part/6_final.odb)
+	$(call SIGNOFF_STEP,floorplan_unit,scripts/check_floorplan.sh bm25_unit $(BUILD)/bm25_unit/6_final.odb)
+	$(call SIGNOFF_STEP,power_sources,$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD)/bm25_unit/6_final.odb --check)
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

@@ -2,6 +2,9 @@
 
 # clk at 1.0 GHz
 create_clock -name clk -period 1000 [get_ports clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

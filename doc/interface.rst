@@ -16,7 +16,7 @@ These are fixed in ``rtl/bm25_pkg.sv``.
 ==================  =======  ================================================
 name                value    meaning
 ==================  =======  ================================================
-``HEAP_DEPTH``      32       entries in a result list (accepted range 16 to 48)
+``HEAP_DEPTH``      16       entries in a result list (accepted range 16 to 48)
 ``SCORE_SHIFT``     12       right shift of weight x IDF before saturation
 ``INTAKE_DEPTH``    32       entries of a partition's intake queue
 ``MASK_MAX``        6        postings of one partition in one sub-beat

@@ -56,24 +56,60 @@ export PART_PIN_KEEPOUT_MARGIN := 3.0
 export PART_SIGNAL_LAYERS := M2-M6
 export PART_PLACE_DENSITY := 0.60
 
+# clock tree
+# LVT buffers keep the insertion delay short, which the unit's tree has to
+# match. Clock wires run on M4 to M6, where the estimate takes them.
+export PART_CLOCK_LAYERS := M4-M6
+export PART_CLOCK_ROOT := BUFx12_ASAP7_75t_L
+export PART_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PART_CLOCK_CLUSTER := 20
+export PART_CLOCK_DIAMETER := 40
+export PART_HOLD_MARGIN := 10
+
+# routing
+export PART_ADJUST_LOW := 0.35
+export PART_ADJUST_HIGH := 0.2
+
 PART_SETTINGS = $(PART_UTILIZATION) $(PART_HOLD_AREA) $(PART_ROUTING_GROWTH) $(PART_CORE_MARGIN) \
   $(PART_PIN_CHANNEL) $(PART_BANK_BAND) $(PART_ROW_HALO) $(PART_PIN_LAYER) $(PART_PIN_KEEPOUT_MARGIN) \
   $(PART_SIGNAL_LAYERS) $(PART_PLACE_DENSITY) threads=$(THREADS)
+PART_BACKEND_SETTINGS = $(PART_SIGNAL_LAYERS) $(PART_CLOCK_LAYERS) $(PART_CLOCK_ROOT) $(PART_CLOCK_BUFFERS) \
+  $(PART_CLOCK_CLUSTER) $(PART_CLOCK_DIAMETER) $(PART_HOLD_MARGIN) $(PART_ADJUST_LOW) $(PART_ADJUST_HIGH) \
+  threads=$(THREADS)
 
 $(PART)/%: export PART_BUILD := $(PART)
 $(PART)/%: export LIB_DIR := $(PART)/lib
 $(PART)/%: export THREADS := $(THREADS)
+
+# the back-end scripts' names for this level
+$(PART)/%: export LEVEL_BUILD = $(PART)
+$(PART)/%: export LEVEL_SDC = $(PART_SDC)
+$(PART)/%: export LEVEL_SRAMS = 10
+$(PART)/%: export LEVEL_SIGNAL_LAYERS = $(PART_SIGNAL_LAYERS)
+$(PART)/%: export LEVEL_CLOCK_LAYERS = $(PART_CLOCK_LAYERS)
+$(PART)/%: export LEVEL_CLOCK_ROOT = $(PART_CLOCK_ROOT)
+$(PART)/%: export LEVEL_CLOCK_BUFFERS = $(PART_CLOCK_BUFFERS)
+$(PART)/%: export LEVEL_CLOCK_CLUSTER = $(PART_CLOCK_CLUSTER)
+$(PART)/%: export LEVEL_CLOCK_DIAMETER = $(PART_CLOCK_DIAMETER)
+$(PART)/%: export LEVEL_HOLD_MARGIN = $(PART_HOLD_MARGIN)
+$(PART)/%: export LEVEL_ADJUST_LOW = $(PART_ADJUST_LOW)
+$(PART)/%: export LEVEL_ADJUST_HIGH = $(PART_ADJUST_HIGH)
+$(PART)/%: export LEVEL_DISPLACEMENT =
 
 PART_TIME = /usr/bin/time -f "$(@F) %e s %M kB" -a -o $(PART)/run_times.txt
 PART_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.tcl flow/common/report.tcl \
   flow/common/check_supply.tcl
 PART_SDC := constraints/bm25_part_flow.sdc
 
-.PHONY: part-synth part-floorplan part-gpl part-place
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final
 part-synth: $(PART)/1_synth.v
 part-floorplan: $(PART)/2_floorplan.odb
 part-gpl: $(PART)/3_1_gpl.odb
 part-place: $(PART)/3_place.odb
+part-cts: $(PART)/4_cts.odb
+part-grt: $(PART)/5_1_grt.odb
+part-route: $(PART)/5_2_route.odb
+part-final: $(PART)/6_final.gds
 
 # Liberty, unzipped from the platform
 $(PART)/lib/.unzipped: flow/common/unzip_liberty.sh
@@ -143,3 +179,44 @@ $(PART)/3_place.stamp: $(PART)/3_1_gpl.odb FORCE
 $(PART)/3_place.odb: $(PART)/3_place.stamp | $(PART)/lib/.unzipped
 	$(PART_TIME) $(OPENROAD) -log $(PART)/3_place.log flow/part/place.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/3_place.rpt
+
+# clock tree, routing and final stages
+PART_BACKEND := $(PART_COMMON) flow/common/corners.tcl flow/backend/level.tcl $(PART_SDC)
+
+$(PART)/4_cts.stamp: $(PART)/3_place.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_BACKEND_SETTINGS)" $(PART)/3_place.odb flow/backend/cts.tcl \
+	  $(PART_BACKEND)
+
+$(PART)/4_cts.odb: $(PART)/4_cts.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/4_cts.log flow/backend/cts.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/4_cts.rpt
+
+$(PART)/5_1_grt.stamp: $(PART)/4_cts.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_BACKEND_SETTINGS)" $(PART)/4_cts.odb flow/backend/global_route.tcl \
+	  $(PART_BACKEND)
+
+$(PART)/5_1_grt.odb: $(PART)/5_1_grt.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_1_grt.log flow/backend/global_route.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(PART)/5_1_grt.rpt
+
+$(PART)/5_2_route.stamp: $(PART)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(PART_BACKEND_SETTINGS)" $(PART)/5_1_grt.odb \
+	  flow/backend/detail_route.tcl flow/common/asap7.tcl
+
+$(PART)/5_2_route.odb: $(PART)/5_2_route.stamp
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_2_route.log flow/backend/detail_route.tcl
+
+# final database, netlist, extraction and GDS
+$(PART)/6_final.stamp: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_2_route.odb flow/backend/final.tcl flow/common/stream_gds.sh \
+	  $(PART_BACKEND)
+
+$(PART)/6_final.gds: $(PART)/6_final.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/6_final.log flow/backend/final.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $(PART)/6_final.odb > $(PART)/6_final.rpt
+	$(PART_TIME) flow/common/stream_gds.sh bm25_part $(PART)/6_final.def $@.tmp.gds $(PART)/stream \
+	  > $(PART)/6_stream.log 2>&1
+	! grep -q ERROR $(PART)/6_stream.log
+	mv $@.tmp.gds $@
+
+$(PART)/6_final.odb: $(PART)/6_final.gds ;

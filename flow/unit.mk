@@ -17,9 +17,9 @@ $(error no RTL for bm25_unit)
 endif
 
 # partition views
-# The views come from the partition's placed database until it is routed:
-# make part-abstract UNIT_PART_STAGE=6_final then takes the routed one.
-UNIT_PART_STAGE ?= 3_place
+# The views come from the routed partition. The CI's early sign-off takes
+# them from the placed one (UNIT_PART_STAGE=3_place) to stay short.
+UNIT_PART_STAGE ?= 6_final
 UNIT_PART_DB := $(BUILD)/bm25_part/$(UNIT_PART_STAGE).odb
 UNIT_CORNERS := slow typical fast
 
@@ -39,6 +39,18 @@ export UNIT_BUMP_PITCH := 50.0
 export UNIT_SIGNAL_LAYERS := M2-M7
 export UNIT_PLACE_DENSITY := 0.50
 
+# clock tree
+export UNIT_CLOCK_LAYERS := M4-M7
+export UNIT_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+export UNIT_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export UNIT_CLOCK_CLUSTER := 20
+export UNIT_CLOCK_DIAMETER := 50
+export UNIT_HOLD_MARGIN := 5
+
+# routing
+export UNIT_ADJUST_LOW := 0.35
+export UNIT_ADJUST_HIGH := 0.2
+
 UNIT_SETTINGS = $(UNIT_CORE_MARGIN) $(UNIT_TRACK_USE) $(UNIT_CONTROL_WIRES) $(UNIT_REGION_DENSITY) \
   $(UNIT_REGION_MIN_LENGTH) $(UNIT_BUMP_PITCH) $(UNIT_SIGNAL_LAYERS) $(UNIT_PLACE_DENSITY) threads=$(THREADS)
 
@@ -47,17 +59,37 @@ $(UNIT)/%: export UNIT_VIEWS := $(UNIT_VIEWS)
 $(UNIT)/%: export LIB_DIR := $(UNIT)/lib
 $(UNIT)/%: export THREADS := $(THREADS)
 
+# the back-end scripts' names for this level
+$(UNIT)/%: export LEVEL_BUILD = $(UNIT)
+$(UNIT)/%: export LEVEL_VIEWS = $(UNIT_VIEWS)
+$(UNIT)/%: export LEVEL_SDC = $(UNIT_SDC)
+$(UNIT)/%: export LEVEL_SRAMS = 0
+$(UNIT)/%: export LEVEL_SIGNAL_LAYERS = $(UNIT_SIGNAL_LAYERS)
+$(UNIT)/%: export LEVEL_CLOCK_LAYERS = $(UNIT_CLOCK_LAYERS)
+$(UNIT)/%: export LEVEL_CLOCK_ROOT = $(UNIT_CLOCK_ROOT)
+$(UNIT)/%: export LEVEL_CLOCK_BUFFERS = $(UNIT_CLOCK_BUFFERS)
+$(UNIT)/%: export LEVEL_CLOCK_CLUSTER = $(UNIT_CLOCK_CLUSTER)
+$(UNIT)/%: export LEVEL_CLOCK_DIAMETER = $(UNIT_CLOCK_DIAMETER)
+$(UNIT)/%: export LEVEL_HOLD_MARGIN = $(UNIT_HOLD_MARGIN)
+$(UNIT)/%: export LEVEL_ADJUST_LOW = $(UNIT_ADJUST_LOW)
+$(UNIT)/%: export LEVEL_ADJUST_HIGH = $(UNIT_ADJUST_HIGH)
+$(UNIT)/%: export LEVEL_DISPLACEMENT = -max_displacement {80 80}
+
 UNIT_TIME = /usr/bin/time -f "$(@F) %e s %M kB" -a -o $(UNIT)/run_times.txt
 UNIT_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.tcl flow/common/report.tcl
 UNIT_SDC := constraints/bm25_unit_flow.sdc
 UNIT_PART_VIEWS := $(UNIT_VIEWS)/bm25_part.lef $(foreach corner,$(UNIT_CORNERS),$(UNIT_VIEWS)/bm25_part_$(corner).lib)
 
-.PHONY: part-abstract unit-synth unit-floorplan unit-gpl unit-place
+.PHONY: part-abstract unit-synth unit-floorplan unit-gpl unit-place unit-cts unit-grt unit-route unit-final
 part-abstract: $(UNIT_PART_VIEWS)
 unit-synth: $(UNIT)/1_synth.v
 unit-floorplan: $(UNIT)/2_floorplan.odb
 unit-gpl: $(UNIT)/3_1_gpl.odb
 unit-place: $(UNIT)/3_place.odb
+unit-cts: $(UNIT)/4_cts.odb
+unit-grt: $(UNIT)/5_1_grt.odb
+unit-route: $(UNIT)/5_2_route.odb
+unit-final: $(UNIT)/6_final.gds
 
 # Liberty, unzipped from the platform
 $(UNIT)/lib/.unzipped: flow/common/unzip_liberty.sh
@@ -116,8 +148,14 @@ $(UNIT)/2_4_regions.stamp: $(UNIT)/2_3_pins.odb FORCE
 $(UNIT)/2_4_regions.odb: $(UNIT)/2_4_regions.stamp
 	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_4_regions.log flow/unit/regions.py
 
-$(UNIT)/2_floorplan.stamp: $(UNIT)/2_4_regions.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_4_regions.odb flow/unit/pdn.tcl \
+$(UNIT)/2_5_scan.stamp: $(UNIT)/2_4_regions.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/2_4_regions.odb flow/unit/scan_swap.py flow/common/scan.py
+
+$(UNIT)/2_5_scan.odb: $(UNIT)/2_5_scan.stamp
+	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_5_scan.log flow/unit/scan_swap.py
+
+$(UNIT)/2_floorplan.stamp: $(UNIT)/2_5_scan.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_5_scan.odb flow/unit/pdn.tcl \
 	  flow/common/check_supply.tcl flow/common/asap7.tcl
 
 $(UNIT)/2_floorplan.odb: $(UNIT)/2_floorplan.stamp
@@ -128,10 +166,13 @@ $(UNIT)/2_floorplan.odb: $(UNIT)/2_floorplan.stamp
 # global placement
 $(UNIT)/3_1_gpl.stamp: $(UNIT)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/2_floorplan.odb $(UNIT_VIEWS)/bm25_part_slow.lib \
-	  flow/unit/global_place.tcl $(UNIT_COMMON) $(UNIT_SDC)
+	  flow/unit/global_place.tcl flow/unit/scan_stitch.py flow/unit/check_gpl.tcl flow/common/scan.py $(UNIT_COMMON) $(UNIT_SDC)
 
 $(UNIT)/3_1_gpl.odb: $(UNIT)/3_1_gpl.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_1_gpl.log flow/unit/global_place.tcl
+	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/3_1_stitch.log flow/unit/scan_stitch.py
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_1_check.log flow/unit/check_gpl.tcl
+	mv $(UNIT)/3_1_gpl_stitched.odb $@
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/3_1_gpl.rpt
 
 # repair and detailed placement
@@ -142,3 +183,46 @@ $(UNIT)/3_place.stamp: $(UNIT)/3_1_gpl.odb FORCE
 $(UNIT)/3_place.odb: $(UNIT)/3_place.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_place.log flow/unit/place.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/3_place.rpt
+
+# clock tree, routing and final stages
+UNIT_BACKEND := $(UNIT_COMMON) flow/common/corners.tcl flow/backend/level.tcl $(UNIT_SDC) \
+  $(foreach corner,slow fast,$(UNIT_VIEWS)/bm25_part_$(corner).lib)
+UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_ROOT) $(UNIT_CLOCK_BUFFERS) \
+  $(UNIT_CLOCK_CLUSTER) $(UNIT_CLOCK_DIAMETER) $(UNIT_HOLD_MARGIN) $(UNIT_ADJUST_LOW) $(UNIT_ADJUST_HIGH) \
+  threads=$(THREADS)
+
+$(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/3_place.odb flow/backend/cts.tcl \
+	  $(UNIT_BACKEND)
+
+$(UNIT)/4_cts.odb: $(UNIT)/4_cts.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/4_cts.log flow/backend/cts.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/4_cts.rpt
+
+$(UNIT)/5_1_grt.stamp: $(UNIT)/4_cts.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/4_cts.odb flow/backend/global_route.tcl \
+	  $(UNIT_BACKEND)
+
+$(UNIT)/5_1_grt.odb: $(UNIT)/5_1_grt.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_1_grt.log flow/backend/global_route.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/5_1_grt.rpt
+
+$(UNIT)/5_2_route.stamp: $(UNIT)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_1_grt.odb \
+	  flow/backend/detail_route.tcl flow/common/asap7.tcl
+
+$(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/backend/detail_route.tcl
+
+# final database, netlist, extraction and GDS with eight routed partitions
+$(UNIT)/6_final.stamp: $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+	  flow/common/stream_gds.sh $(UNIT_BACKEND)
+
+$(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/backend/final.tcl
+	$(OPENROAD_PYTHON) flow/common/db_report.py $(UNIT)/6_final.odb > $(UNIT)/6_final.rpt
+	$(UNIT_TIME) flow/common/stream_gds.sh bm25_unit $(UNIT)/6_final.def $@.tmp.gds $(UNIT)/stream \
+	  $(UNIT_VIEWS)/bm25_part.lef -- $(BUILD)/bm25_part/6_final.gds > $(UNIT)/6_stream.log 2>&1
+	! grep -q ERROR $(UNIT)/6_stream.log
+	mv $@.tmp.gds $@

@@ -72,3 +72,8 @@ reason = "static test pin, synchronized for the functional hold and the clear sw
 scheme = "static"
 from = ["mbist_mode"]
 reason = "static test pin that also selects the collar side directly; it changes only while the unit is idle"
+
+# power at the BIST case, fed over the M6 supply pins
+[power]
+mode = "func"
+macro_mw.fakeram_256x64 = 3.0

@@ -41,3 +41,11 @@ set asap7_sram_liberty $asap7_dir/lib/NLDM/fakeram_256x64.lib
 # routing. DFFHQx4 has no scan twin, and scan flops and clock gates come
 # only from the scan swap and the RTL wrappers.
 set asap7_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# row fill, in every Vt, since each row takes the implant of its cells
+set asap7_fill_cells {}
+foreach suffix {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend asap7_fill_cells ${cell}_ASAP7_75t_$suffix
+  }
+}

@@ -1,7 +1,7 @@
 # Timing and area summary of a placed stage, with the worst paths in full
 proc report_stage {path} {
   set file [open $path w]
-  puts $file "[[ord::get_db_block] getName] at the slow corner, from flow/common/report.tcl"
+  puts $file "[[ord::get_db_block] getName] from flow/common/report.tcl, the worst of the corners loaded"
   close $file
   report_worst_slack -max -digits 1 >> $path
   report_tns -digits 1 >> $path

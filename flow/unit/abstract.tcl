@@ -18,11 +18,14 @@ read_db $database
 read_sdc flow/unit/part_view.sdc
 
 # parasitics by stage
-if {![regexp {^(\d+)_} [file tail $database] -> stage]} {
+# Only a detail-routed database has wires to extract. Before that the
+# estimate from placement serves, with the clock propagated once it has a tree.
+set stage [file rootname [file tail $database]]
+if {![regexp {^(\d+)} $stage -> step]} {
   error "cannot tell the flow stage of $database"
 }
 source $asap7_dir/setRC.tcl
-if {$stage >= 5} {
+if {$stage in {5_2_route 6_final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
   write_spef $views/bm25_part_$corner.spef
@@ -31,7 +34,7 @@ if {$stage >= 5} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-if {$stage >= 4} {
+if {$step >= 4} {
   set_propagated_clock [all_clocks]
 }
 

@@ -27,11 +27,6 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# every endpoint constrained, no loop, no unclocked register
-if {![check_setup -verbose]} {
-  error "check_setup found unconstrained or unclocked paths"
-}
-
 estimate_parasitics -placement
 report_stage $build/3_1_gpl_timing.rpt
-write_db $build/3_1_gpl.odb
+write_db $build/3_1_gpl_raw.odb

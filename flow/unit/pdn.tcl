@@ -4,7 +4,7 @@ source flow/common/check_supply.tcl
 set build $::env(UNIT_BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/2_4_regions.odb
+read_db $build/2_5_scan.odb
 
 # taps and end caps
 tapcell -distance 25 \
