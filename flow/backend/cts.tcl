@@ -21,8 +21,14 @@ if {[llength $sram_clock_pins] != $::env(LEVEL_SRAMS)} {
 
 # clock tree
 # The partitions of the unit are sinks whose views carry their own
-# insertion delay, which the tree builder balances against.
-clock_tree_synthesis \
+# insertion delay, which the tree builder balances against. Across the
+# unit's 826 um the trunk needs buffers at a set spacing, or its wires
+# reach leaf buffers with slews near 1 ns.
+set spacing {}
+if {$::env(LEVEL_CLOCK_SPACING) ne ""} {
+  set spacing [list -distance_between_buffers $::env(LEVEL_CLOCK_SPACING)]
+}
+clock_tree_synthesis {*}$spacing \
   -root_buf $::env(LEVEL_CLOCK_ROOT) \
   -buf_list $::env(LEVEL_CLOCK_BUFFERS) \
   -sink_clustering_enable \

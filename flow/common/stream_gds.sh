@@ -39,6 +39,6 @@ GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz \
   -rd seal_file="" \
   -rd layer_map="" \
   -rd tech_file="$work/asap7.lyt" \
-  -rd out_file="$gds.part" \
+  -rd out_file="${gds%.gds}.part.gds" \
   -r "$FLOW_HOME/util/def2stream.py"
-mv "$gds.part" "$gds"
+mv "${gds%.gds}.part.gds" "$gds"
