@@ -65,6 +65,7 @@ export PART_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export PART_CLOCK_CLUSTER := 20
 export PART_CLOCK_SPACING :=
 export PART_CLOCK_DIAMETER := 40
+export PART_ECO_HOLD_MARGIN := 12
 export PART_HOLD_MARGIN := 10
 
 # routing
@@ -94,6 +95,7 @@ $(PART)/%: export LEVEL_CLOCK_CLUSTER = $(PART_CLOCK_CLUSTER)
 $(PART)/%: export LEVEL_CLOCK_DIAMETER = $(PART_CLOCK_DIAMETER)
 $(PART)/%: export LEVEL_CLOCK_SPACING = $(PART_CLOCK_SPACING)
 $(PART)/%: export LEVEL_HOLD_MARGIN = $(PART_HOLD_MARGIN)
+$(PART)/%: export LEVEL_ECO_HOLD_MARGIN = $(PART_ECO_HOLD_MARGIN)
 $(PART)/%: export LEVEL_ADJUST_LOW = $(PART_ADJUST_LOW)
 $(PART)/%: export LEVEL_ADJUST_HIGH = $(PART_ADJUST_HIGH)
 $(PART)/%: export LEVEL_DISPLACEMENT =
@@ -103,7 +105,7 @@ PART_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.t
   flow/common/check_supply.tcl
 PART_SDC := constraints/bm25_part_flow.sdc
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-final
 part-synth: $(PART)/1_synth.v
 part-floorplan: $(PART)/2_floorplan.odb
 part-gpl: $(PART)/3_1_gpl.odb
@@ -111,6 +113,7 @@ part-place: $(PART)/3_place.odb
 part-cts: $(PART)/4_cts.odb
 part-grt: $(PART)/5_1_grt.odb
 part-route: $(PART)/5_2_route.odb
+part-eco: $(PART)/5_3_eco.odb
 part-final: $(PART)/6_final.gds
 
 # Liberty, unzipped from the platform
@@ -208,9 +211,17 @@ $(PART)/5_2_route.stamp: $(PART)/5_1_grt.odb FORCE
 $(PART)/5_2_route.odb: $(PART)/5_2_route.stamp
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_2_route.log flow/backend/detail_route.tcl
 
+# timing ECO on the routed database
+$(PART)/5_3_eco.stamp: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(PART_ECO_HOLD_MARGIN) $(PART_BACKEND_SETTINGS)" $(PART)/5_2_route.odb \
+	  flow/backend/eco.tcl $(PART_BACKEND)
+
+$(PART)/5_3_eco.odb: $(PART)/5_3_eco.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_eco.log flow/backend/eco.tcl
+
 # final database, netlist, extraction and GDS
-$(PART)/6_final.stamp: $(PART)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_2_route.odb flow/backend/final.tcl flow/common/stream_gds.sh \
+$(PART)/6_final.stamp: $(PART)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_3_eco.odb flow/backend/final.tcl flow/common/stream_gds.sh \
 	  $(PART_BACKEND)
 
 $(PART)/6_final.gds: $(PART)/6_final.stamp | $(PART)/lib/.unzipped

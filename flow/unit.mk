@@ -46,6 +46,7 @@ export UNIT_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export UNIT_CLOCK_CLUSTER := 20
 export UNIT_CLOCK_SPACING := 60
 export UNIT_CLOCK_DIAMETER := 50
+export UNIT_ECO_HOLD_MARGIN := 12
 export UNIT_HOLD_MARGIN := 5
 
 # routing
@@ -73,6 +74,7 @@ $(UNIT)/%: export LEVEL_CLOCK_CLUSTER = $(UNIT_CLOCK_CLUSTER)
 $(UNIT)/%: export LEVEL_CLOCK_DIAMETER = $(UNIT_CLOCK_DIAMETER)
 $(UNIT)/%: export LEVEL_CLOCK_SPACING = $(UNIT_CLOCK_SPACING)
 $(UNIT)/%: export LEVEL_HOLD_MARGIN = $(UNIT_HOLD_MARGIN)
+$(UNIT)/%: export LEVEL_ECO_HOLD_MARGIN = $(UNIT_ECO_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_ADJUST_LOW = $(UNIT_ADJUST_LOW)
 $(UNIT)/%: export LEVEL_ADJUST_HIGH = $(UNIT_ADJUST_HIGH)
 $(UNIT)/%: export LEVEL_DISPLACEMENT = -max_displacement {80 80}
@@ -82,7 +84,7 @@ UNIT_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.t
 UNIT_SDC := constraints/bm25_unit_flow.sdc
 UNIT_PART_VIEWS := $(UNIT_VIEWS)/bm25_part.lef $(foreach corner,$(UNIT_CORNERS),$(UNIT_VIEWS)/bm25_part_$(corner).lib)
 
-.PHONY: part-abstract unit-synth unit-floorplan unit-gpl unit-place unit-cts unit-grt unit-route unit-final
+.PHONY: part-abstract unit-synth unit-floorplan unit-gpl unit-place unit-cts unit-grt unit-route unit-eco unit-final
 part-abstract: $(UNIT_PART_VIEWS)
 unit-synth: $(UNIT)/1_synth.v
 unit-floorplan: $(UNIT)/2_floorplan.odb
@@ -91,6 +93,7 @@ unit-place: $(UNIT)/3_place.odb
 unit-cts: $(UNIT)/4_cts.odb
 unit-grt: $(UNIT)/5_1_grt.odb
 unit-route: $(UNIT)/5_2_route.odb
+unit-eco: $(UNIT)/5_3_eco.odb
 unit-final: $(UNIT)/6_final.gds
 
 # Liberty, unzipped from the platform
@@ -216,9 +219,17 @@ $(UNIT)/5_2_route.stamp: $(UNIT)/5_1_grt.odb FORCE
 $(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/backend/detail_route.tcl
 
+# timing ECO on the routed database
+$(UNIT)/5_3_eco.stamp: $(UNIT)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_2_route.odb \
+	  flow/backend/eco.tcl $(UNIT_BACKEND)
+
+$(UNIT)/5_3_eco.odb: $(UNIT)/5_3_eco.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_eco.log flow/backend/eco.tcl
+
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_3_eco.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_eco.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped

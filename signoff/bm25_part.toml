@@ -64,14 +64,9 @@ load_ff = 5.0
 
 # asynchronous and static inputs
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist_mode"]
-reason = "static test pin, synchronized for the functional hold and the clear sweep after BIST"
-
-[[crossing]]
 scheme = "static"
 from = ["mbist_mode"]
-reason = "static test pin that also selects the collar side directly; it changes only while the unit is idle"
+reason = "static test pin that selects the collar side directly and, through a two-flop synchronizer, holds the functional logic and starts the clear sweep; it changes only while the unit is idle"
 
 # power at the BIST case, fed over the M6 supply pins
 [power]
