@@ -80,8 +80,18 @@ module bank_queue
   assign head       = entry[0];
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (int'(count) + int'(push[0]) + int'(push[1]) <= DEPTH + int'(pop))
         else $error("bank queue overflow: count %0d, push %b, pop %b", count, push, pop);
       assert (!pop || count != '0)

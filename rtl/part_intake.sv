@@ -238,8 +238,18 @@ module part_intake
   assign empty = ~occupied[0] & ~arrival_any;
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (int'(beat_count) <= MASK_MAX)
         else $error("intake sub-beat carries %0d postings", beat_count);
       assert (int'(count) + int'(arrivals) <= INTAKE_DEPTH + int'(pops))

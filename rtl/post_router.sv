@@ -222,8 +222,18 @@ module post_router
   end
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       for (int p = 0; p < PART_N; p++) begin
         assert (int'(credit[p]) + int'(credit_return[p]) <= INTAKE_DEPTH + (post_issue ? int'(count_now[p]) : 0))
           else $error("intake credit overflow at partition %0d", p);

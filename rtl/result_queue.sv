@@ -91,8 +91,18 @@ module result_queue
   assign room = ~valid[DEPTH-2];
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (!push || !valid[DEPTH-1] || popped)
         else $error("result queue overflow");
     end

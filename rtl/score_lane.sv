@@ -280,8 +280,18 @@ module score_lane
   assign idle = ~read_valid & (skid_count == '0) & ~weight_valid & ~part_valid & ~result_valid;
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!func_reset) begin
+    if (func_reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !func_reset) begin
       assert (!(skid_arrival && skid_count == 2'd2))
         else $error("lane skid overrun");
       assert (!(take && write_pending))

@@ -152,8 +152,18 @@ module topk_heap
   end
 
 `ifndef SYNTHESIS
+  // The checks start once a reset has been seen, because the state
+  // before the first reset is arbitrary.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
       assert (int'(credits) + int'(res_ready) <= RES_CREDITS + int'(send))
         else $error("result credit overflow");
       assert (!(insert_valid && phase != FILL))
