@@ -16,12 +16,12 @@ model-test:
 	python3 model/test_bm25_model.py
 	python3 model/cycle_model.py --only-default
 
-# sign-off of sources: lock, design, bench, mutants
+# sign-off of sources: lock, design, bench, mutants, coverage
 .PHONY: function
 function:
 	signoff lock
-	signoff run signoff/bm25_unit.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bm25_unit.function
-	signoff run signoff/bm25_part.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bm25_part.function
+	signoff run signoff/bm25_unit.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bm25_unit.function
+	signoff run signoff/bm25_part.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bm25_part.function
 
 # early sign-off of constraints and taps
 .PHONY: early

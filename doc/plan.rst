@@ -298,6 +298,23 @@ signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.
 
+**Routed sizes.** The routed partition holds 6,633 um2 of standard cells
+(47,834 cells, hold and clock buffers included) and 7,022 um2 of macros in a
+core of 189.6 x 136.9 um, 53.1% of it, inside the 194.0 x 141.2 um outline
+of 27,390 um2. Cell area grew 17% from the scan netlist to routing, inside
+the 8 to 24% that the outline allows for, so the outline stands. The top
+keeps its 826.0 x 382.9 um die (316,280 um2), which follows from the
+partition outline, the channels and the spine.
+
+**Clock tree.** Each level builds its own tree with LVT buffers and its
+wires estimated on M5. The partition's SRAM clock pins are taken off the
+tree builder's macro tree and hung on the nearest leaf that clocks flops
+only, so that each SRAM is clocked with the registers around it rather than
+150 to 200 ps earlier. The routed partition's clock arrives at its flops 323
+ps after its ``clk`` pin at the slow corner, and its timing views give that
+insertion delay to the top's tree builder, which balances the partitions'
+pins that much earlier than the top's own registers.
+
 Budgets
 -------
 
@@ -314,3 +331,10 @@ static IR drop             2.0% at the top and 1.0% in a partition, 3 mW on
 SLVT cells                 at most 32% at each level
 routing layers             partition M1 to M6, top M1 to M7, power M8 and M9
 =========================  ====================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be7a1a5. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit
+that makes it names that reason.

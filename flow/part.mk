@@ -212,6 +212,8 @@ $(PART)/5_2_route.odb: $(PART)/5_2_route.stamp
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_2_route.log flow/backend/detail_route.tcl
 
 # timing ECO on the routed database
+# Not yet in the chain to the final stage: its first run on the partition
+# left over 600,000 router markers (runs/part_route.rst).
 $(PART)/5_3_eco.stamp: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(PART_ECO_HOLD_MARGIN) $(PART_BACKEND_SETTINGS)" $(PART)/5_2_route.odb \
 	  flow/backend/eco.tcl $(PART_BACKEND)
@@ -220,8 +222,8 @@ $(PART)/5_3_eco.odb: $(PART)/5_3_eco.stamp | $(PART)/lib/.unzipped
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_eco.log flow/backend/eco.tcl
 
 # final database, netlist, extraction and GDS
-$(PART)/6_final.stamp: $(PART)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_3_eco.odb flow/backend/final.tcl flow/common/stream_gds.sh \
+$(PART)/6_final.stamp: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_2_route.odb flow/backend/final.tcl flow/common/stream_gds.sh \
 	  $(PART_BACKEND)
 
 $(PART)/6_final.gds: $(PART)/6_final.stamp | $(PART)/lib/.unzipped

@@ -220,6 +220,8 @@ $(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/backend/detail_route.tcl
 
 # timing ECO on the routed database
+# Not yet in the chain to the final stage: its first run on the partition
+# left over 600,000 router markers (runs/part_route.rst).
 $(UNIT)/5_3_eco.stamp: $(UNIT)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_2_route.odb \
 	  flow/backend/eco.tcl $(UNIT_BACKEND)
@@ -228,8 +230,8 @@ $(UNIT)/5_3_eco.odb: $(UNIT)/5_3_eco.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_eco.log flow/backend/eco.tcl
 
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_3_eco.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_eco.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped

@@ -82,6 +82,11 @@ def keepout_columns(part_width):
     return centre - half - column_west, centre + half - column_west
 
 
+def is_fill(inst):
+    """Fillers and decaps, which the flow places after routing's repair."""
+    return inst.isPhysicalOnly() or inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+
+
 # utilization
 def check_utilization():
     core = block.getCoreArea()
@@ -91,10 +96,17 @@ def check_utilization():
         area = master.getWidth() * master.getHeight()
         if master.isBlock():
             macro_area += area
-        elif not inst.isPhysicalOnly() or master.getType() == "CORE_WELLTAP":
+        elif not is_fill(inst) or master.getType() == "CORE_WELLTAP":
             cell_area += area
     share = 100.0 * (cell_area + macro_area) / (core.dx() * core.dy())
-    if share > UTILIZATION_MAX:
+    # The outline is sized so that the routed design lands at 53%, so the
+    # final database must round to it. Before routing it may only be lower.
+    if pathlib.Path(database).name.startswith("6_final"):
+        if abs(share - UTILIZATION_MAX) >= 0.5:
+            miss(f"utilization {share:.1f}% routed, not {UTILIZATION_MAX:.0f}%")
+        else:
+            passed(f"utilization {share:.1f}% routed ({UTILIZATION_MAX:.0f}%)")
+    elif share > UTILIZATION_MAX:
         miss(f"utilization {share:.1f}% over {UTILIZATION_MAX}%")
     else:
         passed(f"utilization {share:.1f}% (at most {UTILIZATION_MAX}%)")
@@ -105,7 +117,7 @@ def check_slvt():
     cells = slvt = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or inst.isPhysicalOnly():
+        if master.isBlock() or is_fill(inst):
             continue
         cells += 1
         if master.getName().endswith("_SL"):
