@@ -1,15 +1,16 @@
 # Flat timing of bm25_unit with its eight partitions (sta -no_init -exit scripts/flat_timing.tcl)
 set out build/flat_timing
-set signoff_out build/signoff
 set modes {func shift bist}
 set corners {slow SS fast FF}
 set partitions 8
 set sram_margin 25.0
 
-set unit_netlist $signoff_out/bm25_unit/layout/final.v
-set part_netlist $signoff_out/bm25_part/layout/final.v
+# The flow's final netlists and extracted parasitics of both levels. The
+# kit has one set of RC rules, so one SPEF a level serves both corners.
+set unit_netlist build/bm25_unit/6_final.v
+set part_netlist build/bm25_part/6_final.v
 proc spef {level kit_corner} {
-  return $::signoff_out/$level/parasitics/$kit_corner.spef
+  return build/$level/6_final.spef
 }
 
 # inputs
@@ -35,7 +36,7 @@ foreach mode $modes {
   }
 }
 if {[llength $missing]} {
-  puts "flat_timing: FAIL, inputs missing (run signoff on both routed levels first):"
+  puts "flat_timing: FAIL, inputs missing (build both levels to GDS first):"
   foreach file $missing {
     puts "  $file"
   }
