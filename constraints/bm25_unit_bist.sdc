@@ -16,13 +16,13 @@ set stream_in  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_
 set stream_out [get_ports s_axis_tready]
 set result_in  [get_ports m_axis_tready]
 set result_out [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tvalid m_axis_tlast}]
-set test_in    [get_ports {scan_in[*] mbist_start mbist_sel[*]}]
+set test_in    [get_ports {scan_in[*] mbist_sel[*]}]
 set test_out   [get_ports {scan_out[*] mbist_done mbist_fail mbist_sel_fail}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [concat $stream_in $result_in]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R $test_in
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [concat $test_in [get_ports mbist_start]]
 set_load 5 [concat $stream_out $result_out $test_out]
 
 # OCV derates
@@ -62,6 +62,9 @@ set_false_path -from [get_ports {mbist_sel[*]}]
 set_false_path -to [get_ports {mbist_done mbist_fail mbist_sel_fail}]
 
 # mbist_start is asynchronous and enters through a two-flop synchronizer.
-# Its delay to the first stage is bounded to one period, and hold has no meaning.
+# Its delay to the first stage is bounded to one period, and hold has no
+# meaning. It has no relation to the clock's arrival at the registers, so
+# its input delay counts from the clock's source.
+set_input_delay -clock clk 0 [get_ports mbist_start]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports mbist_start]
 set_false_path -hold -from [get_ports mbist_start]

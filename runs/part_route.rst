@@ -103,4 +103,27 @@ has been seen (commit be7a1a5), after which the RTL bench passes with
 random initial state on seeds 1 to 3. The change is outside the synthesis
 guards, and the partition synthesized to the same netlist byte for byte.
 
+The second sign-off run, on the same database with the configuration and
+the checks fixed, gave::
+
+   SIGNOFF FAIL bm25_part (not signed off): 25 passed; failed: slack, clocks
+
+=========================  ==============================================
+figure                     value
+=========================  ==============================================
+setup slack                +11.5 ps (func and bist, SS)
+hold slack                 -6.4 ps (shift, SS), 1 to 11 endpoints a mode
+clock latency, skew        334 ps, 113 ps; port registers within 40.5 ps
+clock pin slew, typical    91.6 ps on 38 of 6,803 flops (limit 60 ps)
+power, workload            66.2 mW, 58.8 mW of it in the SRAMs at 3 mW
+static IR drop             0.34% (limit 1.0%)
+utilization                53.1%
+DRC, LVS, gate-level runs  pass (20,852 markers of the stock classes)
+coverage, mutants          99.4% lines, 99.0% branches, 100% caught
+=========================  ==============================================
+
+The clock slew comes from leaf clusters of up to 20 sinks driven by
+``BUFx4``. Both misses need a new clock tree or an ECO that converges, and
+stand in ``signoff/pending``.
+
 .. image:: bm25_part_route.png

@@ -4,8 +4,9 @@ Runs
 Every run that decided something, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM views and 30 ps setup
 uncertainty, with ideal clocks before the clock tree. Hold at placement is
-with ideal clocks and says little. Overflow and DRC count need global and
-detailed routing, which no run has reached yet.
+with ideal clocks and says little. Routed figures are from extraction with
+propagated clocks; hold is the worst of the slow and fast corners. DRC
+counts the router's markers after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,13 @@ detailed routing, which no run has reached yet.
      - not run
      - not run
      - 826.0 x 382.9 um
+   * - :doc:`part_route`
+     - ``bm25_part``
+     - b4757b2, ``HEAP_DEPTH`` 16
+     - GDS, sign-off run
+     - +11.5
+     - 0.0
+     - -6.4 (sign-off, shift, SS)
+     - none
+     - 0
+     - 194.0 x 141.2 um, 53.1%

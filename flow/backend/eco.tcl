@@ -44,18 +44,30 @@ detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
 check_placement -verbose
 
 set after [net_shapes]
-set changed 0
+set changed {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
+    lappend changed $name
   }
 }
-puts "ECO: $changed nets changed"
+puts "ECO: [llength $changed] nets changed"
 global_route -end_incremental -guide_file $build/5_3_eco.guide
+
+# The detailed router routes every net that has guides, over the wires
+# already there, so only the changed nets keep theirs.
+set changed_set [dict create]
+foreach name $changed {
+  dict set changed_set $name 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $changed_set [$net getName]]} {
+    $net clearGuides
+  }
+}
 
 # fill again and route the changed nets
 filler_placement $asap7_fill_cells
