@@ -92,7 +92,9 @@ First round
      - minor
      - The flow's SDC leaves ``scan_en`` free. Case analysis is set only in
        the sign-off SDCs.
-     - sign-off timing in ``shift`` at the fast corner (not yet run)
+     - sign-off timing in ``shift`` at the fast corner of the routed
+       partition: setup passes, hold misses by 4.0 ps at 11 endpoints
+       (open in ``signoff/pending``); the unit not yet run
    * - DR-10
      - A register right in front of the macro address makes head to write
        five cycles against a fixed four, and delays the weight read.
@@ -107,15 +109,16 @@ First round
      - minor
      - Two copies of the sub-beat register, west and east of the keep-out.
      - top placement has the two copies west and east of the keep-out;
-       global route not yet run
+       the top's global route has not finished (it looped on overflow whose
+       place is not yet known), so this stays open
    * - DR-12
      - The cell area estimate leaves 0.081 um2 for each non-scan cell, and
        growth to routing gives 54.5 to 57.6% against 53%.
      - minor
      - The outline is sized from the area after scan insertion and hold
        repair.
-     - floorplan check of utilization: 50.0% placed; routed partition not
-       yet run
+     - floorplan check of utilization: 50.0% placed, 53.1% routed (cell
+       area grew 17% from the scan netlist); passes
 
 Second round
 ------------
@@ -152,7 +155,9 @@ Second round
      - ``clk`` enters at the middle of the south edge, between columns 1
        and 2. Port budgets count from the mean clock arrival at the
        registers, and the port registers must sit within 30 ps of it.
-     - top clock tree and sign-off ``clocks`` (not yet run); open
+     - top clock tree built: the partitions' pins arrive at 405 to 440 ps,
+       but the gated registers spread from 700 to 1,000 ps against 600 to
+       800 ps for the ungated ones; sign-off ``clocks`` not yet run; open
    * - DR-16
      - BIST entered during a window's scan. The clear sweep after BIST
        pulses ``part_ack``, the router takes it for the window end's and

@@ -71,3 +71,13 @@ counts the router's markers after detailed routing.
      - none
      - 0
      - 194.0 x 141.2 um, 53.1%
+   * - :doc:`unit_route`
+     - ``bm25_unit``
+     - be7a1a5, ``HEAP_DEPTH`` 16
+     - clock tree; global route stopped in its overflow loop
+     - -285.9 (estimated)
+     - -51,668
+     - -3.8 (fast)
+     - not reached
+     - not run
+     - 826.0 x 382.9 um
