@@ -84,13 +84,32 @@ trial on the same database with three iterations showed what it was doing::
 
 The router kept finding overflow, dropped the double-spacing rule of a few
 more clock nets each round, and started again: 35 rounds in the trial.
-Its congestion map was not reached, so where the overflow sits is not
-known yet. Three causes are likely, and none is confirmed. The partitions'
-abstracts block M1 to M6, so over the partitions the top has only M7, which
-runs vertically, and every east-west wire must pass in the 73 um spine or
-the 10 um channels. The 6,918 hold buffers from the clock tree's skew sit in
-the spine too. And the 1,356 clock nets of the 134 gated trees ask for
-double spacing there.
+A second trial with no congestion iterations and congestion allowed
+finished in 14 s and wrote the map::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2331932        632969           27.14%             7 /  1 / 12560
+   M3             2893282        471736           16.30%             1 / 28 / 52971
+   M4             2696841        514170           19.07%             9 /  1 / 17592
+   M5             2573779        369740           14.37%             1 / 19 / 34585
+   M6             1863488        232735           12.49%             6 /  1 / 3730
+   M7             2088276        111069            5.32%             0 / 14 / 18997
+   Total         14447598       2332419           16.14%            24 / 64 / 140435
+
+Demand is low overall, so the overflow is local. The map's first 20,000
+entries (the report stops there) put 73% of it outside the spine, in
+columns at x = 375 to 425, 575 to 625 and 775 to 825 um and at the die's
+west edge: the 10 um channels between the partitions and the margins
+beside them. Most of those entries have no capacity at all. The placement
+picture shows why: repair and hold buffers fill the channels' rows, where
+the partitions' blockages leave next to no tracks for their pins. The
+keep-out's stretch of the spine (x = 258 to 292 um) carries little of it,
+so DR-11's concern is not what blocks the route.
+
+The fix for the next run is a placement blockage over the channels and the
+margins, so that the top's cells stay in the spine, where the routing is,
+together with the rebuilt tree above, which will need far fewer hold
+buffers.
 
 No detailed route, extraction, GDS or sign-off run of the unit was made.
 

@@ -63,9 +63,10 @@ figures are estimates) and the specification's uncertainty.
 - `bm25_unit` has its own scan and a clock tree. Its tree brings the flops
   behind its 134 clock gates up to 250 ps after the ungated ones, which
   leaves setup at -285.9 ps after repair (runs/unit_route.rst). Its global
-  route did not finish: the router looped on overflow, dropping the clock
-  nets' spacing rule a few nets at a time. The tree and the top's routing
-  resources have to be reworked before the top can close.
+  route did not finish: the router looped on overflow, which a trial map
+  places mostly in the 10 um channels between the partitions, where repair
+  and hold buffers were placed. The tree and a placement blockage over the
+  channels come next.
 - Not run on the top yet: detailed routing, GDS, the sign-off run, flat
   timing across both levels with the SRAM margin, the scan shift through
   the routed netlists, and the top's IR drop from its bump array.
