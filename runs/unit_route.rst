@@ -109,7 +109,16 @@ so DR-11's concern is not what blocks the route.
 The fix for the next run is a placement blockage over the channels and the
 margins, so that the top's cells stay in the spine, where the routing is,
 together with the rebuilt tree above, which will need far fewer hold
-buffers.
+buffers. A first try, with blockages from each partition row's gaps set
+ahead of global placement, stopped the placer at once::
+
+   [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+   Automatically adjusting to uniform density -0.0100.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The spine regions that guide global placement then have a negative free
+area, so the blockages and the regions' boxes have to be drawn together.
+That change is not committed.
 
 No detailed route, extraction, GDS or sign-off run of the unit was made.
 
