@@ -69,7 +69,10 @@ set_false_path -from [get_ports {mbist_sel[*]}]
 set_false_path -to $bist_out
 
 # mbist_start is asynchronous and enters through a two-flop synchronizer.
-# Its delay to the first stage is bounded to one period, and hold has no meaning.
+# Its delay to the first stage is bounded to one period, and hold has no
+# meaning. It has no relation to the clock's arrival at the registers, so
+# its input delay counts from the clock's source.
+set_input_delay -clock clk 0 [get_ports mbist_start]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports mbist_start]
 set_false_path -hold -from [get_ports mbist_start]
 

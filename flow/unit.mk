@@ -38,6 +38,8 @@ export UNIT_BUMP_PITCH := 50.0
 # placement
 export UNIT_SIGNAL_LAYERS := M2-M7
 export UNIT_PLACE_DENSITY := 0.50
+export UNIT_GATE_GROUP := 16
+export UNIT_GATE_CELL := ICGx4_ASAP7_75t_L
 
 # clock tree
 export UNIT_CLOCK_LAYERS := M4-M7
@@ -46,8 +48,14 @@ export UNIT_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export UNIT_CLOCK_CLUSTER := 20
 export UNIT_CLOCK_SPACING := 60
 export UNIT_CLOCK_DIAMETER := 50
+export UNIT_CLOCK_REACH := 120
 export UNIT_ECO_HOLD_MARGIN := 12
 export UNIT_HOLD_MARGIN := 5
+
+# legalization
+# Rows are only in the spine, and a buffer of a south test pin starts up to
+# 130 um below it.
+UNIT_DISPLACEMENT := -max_displacement {80 150}
 
 # routing
 export UNIT_ADJUST_LOW := 0.35
@@ -77,7 +85,7 @@ $(UNIT)/%: export LEVEL_HOLD_MARGIN = $(UNIT_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_ECO_HOLD_MARGIN = $(UNIT_ECO_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_ADJUST_LOW = $(UNIT_ADJUST_LOW)
 $(UNIT)/%: export LEVEL_ADJUST_HIGH = $(UNIT_ADJUST_HIGH)
-$(UNIT)/%: export LEVEL_DISPLACEMENT = -max_displacement {80 80}
+$(UNIT)/%: export LEVEL_DISPLACEMENT = $(UNIT_DISPLACEMENT)
 
 UNIT_TIME = /usr/bin/time -f "$(@F) %e s %M kB" -a -o $(UNIT)/run_times.txt
 UNIT_COMMON := flow/common/asap7.tcl flow/common/strict_sdc.tcl flow/common/rc.tcl flow/common/report.tcl
@@ -110,7 +118,7 @@ $(UNIT_VIEWS)/bm25_part_%.stamp: $(UNIT_PART_DB) FORCE
 
 .PRECIOUS: $(UNIT_VIEWS)/bm25_part_%.stamp
 
-$(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_VIEWS)/bm25_part.lef &: $(UNIT_VIEWS)/bm25_part_slow.stamp | $(UNIT)/lib/.unzipped
+$(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_VIEWS)/bm25_part.lef $(UNIT_VIEWS)/bm25_part_slow.latency &: $(UNIT_VIEWS)/bm25_part_slow.stamp | $(UNIT)/lib/.unzipped
 	$(call UNIT_VIEW_SESSION,slow)
 
 $(UNIT_VIEWS)/bm25_part_%.lib: $(UNIT_VIEWS)/bm25_part_%.stamp | $(UNIT)/lib/.unzipped
@@ -182,8 +190,8 @@ $(UNIT)/3_1_gpl.odb: $(UNIT)/3_1_gpl.stamp | $(UNIT)/lib/.unzipped
 
 # repair and detailed placement
 $(UNIT)/3_place.stamp: $(UNIT)/3_1_gpl.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS)" $(UNIT)/3_1_gpl.odb $(UNIT_VIEWS)/bm25_part_slow.lib \
-	  flow/unit/place.tcl $(UNIT_COMMON) $(UNIT_SDC)
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_SETTINGS) gates=$(UNIT_GATE_GROUP) $(UNIT_GATE_CELL)" $(UNIT)/3_1_gpl.odb $(UNIT_VIEWS)/bm25_part_slow.lib \
+	  flow/unit/place.tcl flow/unit/gate_split.tcl $(UNIT_COMMON) $(UNIT_SDC)
 
 $(UNIT)/3_place.odb: $(UNIT)/3_place.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/3_place.log flow/unit/place.tcl
@@ -194,14 +202,15 @@ UNIT_BACKEND := $(UNIT_COMMON) flow/common/corners.tcl flow/backend/level.tcl $(
   $(foreach corner,slow fast,$(UNIT_VIEWS)/bm25_part_$(corner).lib)
 UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_ROOT) $(UNIT_CLOCK_BUFFERS) \
   $(UNIT_CLOCK_CLUSTER) $(UNIT_CLOCK_DIAMETER) $(UNIT_CLOCK_SPACING) $(UNIT_HOLD_MARGIN) $(UNIT_ADJUST_LOW) $(UNIT_ADJUST_HIGH) \
-  threads=$(THREADS)
+  $(UNIT_DISPLACEMENT) threads=$(THREADS)
 
 $(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/3_place.odb flow/backend/cts.tcl \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH)" $(UNIT)/3_place.odb \
+	  flow/unit/cts.tcl flow/unit/clock_balance.tcl flow/backend/cts.tcl $(UNIT_VIEWS)/bm25_part_slow.latency \
 	  $(UNIT_BACKEND)
 
 $(UNIT)/4_cts.odb: $(UNIT)/4_cts.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/4_cts.log flow/backend/cts.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/4_cts.log flow/unit/cts.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/4_cts.rpt
 
 $(UNIT)/5_1_grt.stamp: $(UNIT)/4_cts.odb FORCE

@@ -122,8 +122,35 @@ DRC, LVS, gate-level runs  pass (20,852 markers of the stock classes)
 coverage, mutants          99.4% lines, 99.0% branches, 100% caught
 =========================  ==============================================
 
-The clock slew comes from leaf clusters of up to 20 sinks driven by
-``BUFx4``. Both misses need a new clock tree or an ECO that converges, and
-stand in ``signoff/pending``.
+Both misses stand in ``signoff/pending``.
+
+Clock slew and the second ECO
+-----------------------------
+
+The pins over the slew limit were traced on the routed database with the
+typical libraries and the final SPEF. All of them hang on eight leaf nets,
+each a ``BUFx8`` driving 20 flops and one SRAM clock pin, the pin that the
+tree stage hangs on the nearest register leaf::
+
+   clkbuf_leaf_65_clk_regs/Y BUFx8_ASAP7_75t_L fanout 22 max 91.6 n 20   (g_bank[5] SRAM)
+   clkbuf_leaf_30_clk_regs/Y BUFx8_ASAP7_75t_L fanout 22 max 91.2 n 15   (g_lane[0] SRAM)
+   clkbuf_leaf_36_clk_regs/Y BUFx8_ASAP7_75t_L fanout 22 max 72.9 n 8    (g_lane[1] SRAM)
+
+The leaves without an SRAM stay under 55 ps. The ECO stage was given a step
+that moves each SRAM clock pin to a buffer of its own, of the leaf's size and
+driven from the leaf buffer's input, so the SRAM keeps the flops' depth.
+The stage ran with the guides of unchanged nets cleared (commit a3be537),
+after hold repair with a 12 ps margin had added 442 buffers and 1,231 nets
+had changed. The router got 10,484 guides, routed the first fifth of the die
+with no marker, and then::
+
+   Completing 30% with 623045 violations.
+   Completing 100% with 1593315 violations.
+   Error: checkConnectivity break, net post_data[122]
+
+and the process ended with a segmentation fault. Clearing the guides is
+therefore not enough for the router to leave the unchanged nets alone. The
+ECO stays out of the chain. The SRAM buffer belongs in the tree stage, where
+the next partition run will take it, together with the hold margin.
 
 .. image:: bm25_part_route.png

@@ -34,9 +34,51 @@ proc net_shapes {} {
 }
 set before [net_shapes]
 
-# repair
 remove_fillers
 global_route -start_incremental
+
+# SRAM clock pins on buffers of their own
+# The tree hangs each SRAM clock pin on the nearest register leaf. With
+# twenty flops on the same leaf the slew at typical reached 92 ps, over the
+# kit's 60 ps clock-pin limit. Each SRAM pin moves to a new buffer of the
+# leaf's size, driven from the leaf buffer's own input, so that the SRAM is
+# still clocked at the depth of the flops.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set leaf_net [$clock_pin getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "SRAM [$inst getName] is not clocked from a buffer"
+  }
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set name [$inst getName]
+  regsub -all {[^A-Za-z0-9_]+} $name _ name
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clkbuf_$name]
+  set net [odb::dbNet_create $block sram_clknet_$name]
+  $net setSigType CLOCK
+  lassign [$clock_pin getAvgXY] found x y
+  $buffer setLocation [expr {$x - 3000}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr sram_buffers
+}
+if {$sram_buffers != $::env(LEVEL_SRAMS)} {
+  error "expected $::env(LEVEL_SRAMS) SRAM clock buffers, made $sram_buffers"
+}
+
+# repair
 repair_timing -setup -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(LEVEL_ECO_HOLD_MARGIN)
 global_connect

@@ -31,8 +31,11 @@ def swap_flops(tool, block, db, scan_en):
             continue
         master = db.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
         nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
+        group = inst.getGroup()
         odb.dbInst.destroy(inst)
         scan = odb.dbInst.create(block, master, name)
+        if group is not None:
+            group.addInst(scan)
         for pin in ("D", "CLK", "QN"):
             if nets.get(pin) is not None:
                 scan.findITerm(pin).connect(nets[pin])

@@ -39,6 +39,48 @@ if {$step >= 4} {
 }
 
 write_timing_model -library_name bm25_part_$corner -cell_name bm25_part $views/bm25_part_$corner.lib
+
+# mean clock arrival at the port registers
+# The unit's tree aims its own registers at the partition clk pin's arrival
+# plus this figure, so that paths across the boundary see little skew.
+proc registers_on {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
+      lappend found [$inst getName]/CLK
+    } elseif {$depth < 4 && ([string match BUF* $master] || [string match HB* $master])} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend found {*}[registers_on [$other getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach name [registers_on [$bterm getNet] 0] {
+    set clock_pin [get_pins $name]
+    dict set port_registers $name [get_property $clock_pin arrival_max_rise]
+  }
+}
+if {[dict size $port_registers] < 100} {
+  error "only [dict size $port_registers] port registers found"
+}
+set sum 0.0
+foreach arrival [dict values $port_registers] {
+  set sum [expr {$sum + $arrival}]
+}
+set file [open $views/bm25_part_$corner.latency w]
+puts $file [format "%.1f" [expr {$sum / [dict size $port_registers]}]]
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bm25_part.lef
 }

@@ -98,6 +98,16 @@ for number in range(1, 8):
     layer = db_tech.findLayer(f"M{number}")
     odb.dbObstruction.create(block, layer, keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())
 
+# Rows only in the spine
+# With rows everywhere, repair and hold buffers filled the 10 um channels
+# and the margins, where the partitions' pins and blockages leave almost no
+# tracks, and global routing overflowed there (runs/unit_route.rst). The
+# buffers of the south test pins and clk are legalized into the spine too.
+for row in list(block.getRows()):
+    box = row.getBBox()
+    if box.yMin() < lower[0].yMax() or box.yMax() > upper[0].yMin():
+        odb.dbRow.destroy(row)
+
 for row in list(block.getRows()):
     box = row.getBBox()
     if box.yMax() <= keepout.yMin() - row_height or box.yMin() >= keepout.yMax() + row_height:

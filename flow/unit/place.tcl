@@ -27,6 +27,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source flow/unit/gate_split.tcl
+split_clock_gates $::env(UNIT_GATE_GROUP)
+
 # one tie cell at every constant pin
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
@@ -45,14 +48,15 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_design
 
 # legal placement
-# Repair puts some buffers of long nets over the partitions, where there are
-# no rows, and the nearest row can be half a partition's height away.
-detailed_placement -max_displacement {80 80}
+# There are rows only in the spine. Repair puts some buffers of long nets
+# over the partitions, and the buffers of the south test pins start at the
+# die's edge, up to 130 um below the spine.
+detailed_placement -max_displacement {80 150}
 
 # slews that legalization moved out of bounds
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement {80 80}
+detailed_placement -max_displacement {80 150}
 optimize_mirroring
 check_placement -verbose
 

@@ -1,0 +1,332 @@
+# Clock gates and leaf buffers re-hung to even out register arrivals
+# The tree builder treats the unit's clock gates like macros with no
+# insertion delay and balances their clock pins against the partitions'
+# clk pins, whose views carry the partitions' own 323 ps. Every gated
+# register then arrives a gate and a subtree later than the free ones
+# (700 to 1000 ps against 600 to 800 in runs/unit_route.rst). Here each
+# clock gate, and each leaf buffer of the free registers, moves its clock
+# input to a nearby net of the ungated tree whose arrival puts its
+# registers where the partitions' port registers are.
+
+proc clock_pin_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "no output on [$inst getName]"
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match DFF* $master] || [string match SDF* $master]}]
+}
+
+proc arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "no timing pin $name"
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq ""} {
+    error "no clock arrival at $name"
+  }
+  return $value
+}
+
+# registers below a clock net, through buffers and gates
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend registers $iterm
+    } elseif {[is_buffer $inst] || [is_gate $inst]} {
+      set below [[output_of $inst] getNet]
+      if {$below ne "NULL"} {
+        lappend registers {*}[registers_below $below]
+      }
+    }
+  }
+  return $registers
+}
+
+proc registers_of {inst} {
+  if {[is_register $inst]} {
+    return [list [$inst findITerm CLK]]
+  }
+  return [registers_below [[output_of $inst] getNet]]
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+
+# The ungated tree: nets reached from the clk port through buffers only,
+# leaf nets aside. A movable sink is a register or a clock gate on an inner
+# net, or a leaf buffer, one that drives no other buffer, with the
+# registers and gates below it.
+proc ungated_tree {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set movable {}
+  set queue [list [$block findNet clk]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_gate $inst] || [is_register $inst]} {
+        lappend movable $inst
+      } elseif {[is_buffer $inst]} {
+        set below [[output_of $inst] getNet]
+        if {$below eq "NULL"} {
+          continue
+        }
+        set leaf 1
+        foreach load [$below getITerms] {
+          if {![$load isOutputSignal] && [is_buffer [$load getInst]]} {
+            set leaf 0
+          }
+        }
+        if {$leaf} {
+          lappend movable $inst
+        } else {
+          lappend queue $below
+        }
+      }
+    }
+  }
+  return [list $nets $movable]
+}
+
+# buffers left without loads, from the leaves up
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set net [[output_of $inst] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# the partitions' port registers, from their clk pins and the views
+proc register_target {} {
+  set file [open $::env(LEVEL_VIEWS)/bm25_part_slow.latency]
+  set latency [string trim [read $file]]
+  close $file
+  set part_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "bm25_part"} {
+      lappend part_pins [arrival [$inst findITerm clk]]
+    }
+  }
+  return [expr {[mean $part_pins] + $latency}]
+}
+
+proc balance_clock_sinks {pass max_distance} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+
+  set target [register_target]
+
+  lassign [ungated_tree] nets movable
+
+  # each ungated net's driver and latest arrival at its loads, which
+  # counts its wire
+  set candidates {}
+  foreach net $nets {
+    set driver ""
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set latest [expr {max($latest, [arrival $iterm])}]
+      }
+    }
+    if {$driver ne ""} {
+      lappend candidates [list $net $driver $latest]
+    }
+  }
+
+  # Worst first. A new sink's arrival is the net's latest plus about 0.3 ps
+  # for each um from the driver, and a net takes at most two new sinks in a
+  # pass and sixteen sinks in all, because each one slows the others.
+  set order {}
+  foreach inst $movable {
+    set registers [registers_of $inst]
+    if {[llength $registers]} {
+      set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $target}]
+      lappend order [list $inst $late]
+    }
+  }
+  set order [lsort -real -decreasing -index 1 [lmap item $order {
+    list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]
+  }]]
+  set added [dict create]
+  set moves 0
+  set spread {}
+  foreach item $order {
+    lassign $item inst size late
+    lappend spread $late
+    if {$size < 15.0} {
+      continue
+    }
+    set input [clock_pin_of $inst]
+    set wanted [expr {[arrival $input] - $late}]
+    set best ""
+    set best_error [expr {$size - 10.0}]
+    foreach candidate $candidates {
+      lassign $candidate net driver value
+      if {$driver eq $inst || $net eq [$input getNet]} {
+        continue
+      }
+      set wire [distance $driver $inst]
+      if {$wire > $max_distance} {
+        continue
+      }
+      set count [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+      if {$count >= 2 || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      set error [expr {abs($value + 0.3 * $wire - $wanted) + 0.2 * $wire}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      dict incr added $best
+      incr moves
+    }
+  }
+  set removed [remove_idle_buffers]
+  set spread [lsort -real $spread]
+  puts [format "clock balance pass %d: target %.1f ps, sinks %.1f to %.1f ps off, %d moved, %d buffers removed" \
+    $pass $target [lindex $spread 0] [lindex $spread end] $moves $removed]
+}
+
+# The register tree's root hung on the partitions' tree
+# The builder starts the register tree at the clock's root, beside the
+# partitions' tree, and where it balances the two, it delays the register
+# tree behind a chain of about twenty buffers. Neither shares any buffer
+# with the partitions' branches, so on-chip variation counts on the whole
+# latency. The root is moved onto the partitions' tree where its registers
+# arrive with the partitions' port registers, and any chain falls idle.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc share_trunk {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+
+  set block [ord::get_db_block]
+  set root [net_driver [$block findNet clk_regs]]
+  if {$root eq "" || ![is_buffer $root]} {
+    error "no buffer drives clk_regs"
+  }
+  set input [clock_pin_of $root]
+  set registers [registers_below [$block findNet clk_regs]]
+  set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - [register_target]}]
+  set wanted [expr {[arrival $input] - $late}]
+
+  # the chain in front of the root: nets with one load, up to the first branch
+  set chain {}
+  set net [$input getNet]
+  while {[llength [$net getITerms]] == 2 && [set driver [net_driver $net]] ne "" && [is_buffer $driver]} {
+    lappend chain [$net getName]
+    set net [[clock_pin_of $driver] getNet]
+  }
+
+  set best ""
+  set best_error 1e9
+  lassign [ungated_tree] nets movable
+  foreach net $nets {
+    if {[$net getName] in $chain || [$net getName] eq "clk_regs" || [string match *clk_regs* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set latest [expr {max($latest, [arrival $iterm])}]
+      }
+    }
+    set wire [distance $driver $root]
+    set error [expr {abs($latest + 0.3 * $wire - $wanted) + 0.2 * $wire}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no net of the partitions' tree for the register root"
+  }
+  $input disconnect
+  $input connect $best
+  set removed [remove_idle_buffers]
+  puts [format "register tree root: %.1f ps wanted, on %s, %d chain buffers removed" $wanted [$best getName] $removed]
+}
