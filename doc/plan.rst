@@ -293,7 +293,10 @@ two copies, one west of the keep-out for columns 0 and 1 and one east of it
 for columns 2 and 3, so the 512-bit bus passes the keep-out once and no
 segment is longer than about 400 um. The merge root and the ``m_axis`` pins
 are at the east end. Test pins on the south edge reach the spine on M7 over
-the lower row, because the partitions use only M1 to M6. The top routes
+the lower row, because the partitions use only M1 to M6. The top has
+standard-cell rows only in the spine. The channels and margins carry wires
+only, so that the partitions' pins there keep their tracks, and the buffers
+of the south pins are placed in the spine above them. The top routes
 signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.

@@ -214,19 +214,26 @@ $(UNIT)/4_cts.odb: $(UNIT)/4_cts.stamp | $(UNIT)/lib/.unzipped
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/4_cts.rpt
 
 $(UNIT)/5_1_grt.stamp: $(UNIT)/4_cts.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/4_cts.odb flow/backend/global_route.tcl \
-	  $(UNIT_BACKEND)
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/4_cts.odb flow/unit/global_route.tcl \
+	  flow/backend/global_route.tcl $(UNIT_BACKEND)
 
 $(UNIT)/5_1_grt.odb: $(UNIT)/5_1_grt.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_1_grt.log flow/backend/global_route.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_1_grt.log flow/unit/global_route.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/5_1_grt.rpt
 
-$(UNIT)/5_2_route.stamp: $(UNIT)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_1_grt.odb \
-	  flow/backend/detail_route.tcl flow/common/asap7.tcl
+$(UNIT)/5_1_reroute.stamp: $(UNIT)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_1_grt.odb flow/unit/reroute.tcl \
+	  $(UNIT_BACKEND)
+
+$(UNIT)/5_1_reroute.odb: $(UNIT)/5_1_reroute.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_1_reroute.log flow/unit/reroute.tcl
+
+$(UNIT)/5_2_route.stamp: $(UNIT)/5_1_reroute.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_1_reroute.odb \
+	  flow/unit/detail_route.tcl flow/common/asap7.tcl
 
 $(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/backend/detail_route.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/unit/detail_route.tcl
 
 # timing ECO on the routed database
 # Not yet in the chain to the final stage: its first run on the partition

@@ -1,0 +1,14 @@
+# Detailed route of the unit, on the guides of the second global route
+source flow/common/asap7.tcl
+set build $::env(LEVEL_BUILD)
+set_thread_count $::env(THREADS)
+
+read_db $build/5_1_reroute.odb
+read_guides $build/5_1_reroute.guide
+set_routing_layers -signal $::env(LEVEL_SIGNAL_LAYERS) -clock $::env(LEVEL_CLOCK_LAYERS)
+
+detailed_route \
+  -output_drc $build/5_2_route_drc.rpt \
+  -verbose 1
+
+write_db $build/5_2_route.odb
