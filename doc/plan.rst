@@ -318,6 +318,17 @@ ps after its ``clk`` pin at the slow corner, and its timing views give that
 insertion delay to the top's tree builder, which balances the partitions'
 pins that much earlier than the top's own registers.
 
+The top's registers are aimed at the partitions' port registers: the mean
+arrival at the partitions' ``clk`` pins plus the partition's own latency at
+its port registers (310 ps in the slow view), about 780 ps from the ``clk``
+port. The tree builder alone does not get there, because it balances clock
+gates like macros with no insertion delay. The top's tree stage therefore
+splits every clock gate into copies of at most 16 registers by placement,
+hangs the register tree's root on the partitions' tree at the arrival it
+needs, and re-hangs each gate, leaf buffer and lone register on a nearby
+net whose arrival puts its registers on that aim. After the tree stage 98% of
+the registers arrive within 125 ps of one another (runs/unit_balance.rst).
+
 Budgets
 -------
 

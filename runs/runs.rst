@@ -81,3 +81,13 @@ counts the router's markers after detailed routing.
      - not reached
      - not run
      - 826.0 x 382.9 um
+   * - :doc:`unit_balance`
+     - ``bm25_unit``
+     - be7a1a5, ``HEAP_DEPTH`` 16
+     - GDS, sign-off run without drc, gatesim and rtl
+     - -129.6 (sign-off, SS)
+     - -15,910
+     - -46.8 (sign-off, FF)
+     - none (full route after repair)
+     - 0
+     - 826.0 x 382.9 um

@@ -376,8 +376,14 @@ def inject(fault):
             layer = box.getTechLayer()
             die = block.getDieArea()
             odb.dbBox_destroy(box)
-            odb.dbBox_create(bpin, layer, die.xMin() + 10 * dbu, die.yMin(),
-                             die.xMin() + 10 * dbu + box.getDX(), die.yMin() + box.getDY())
+            # The unit has pins on the south edge and none on the north, the
+            # partition only on the north.
+            if level == "bm25_unit":
+                odb.dbBox_create(bpin, layer, die.xMin() + 10 * dbu, die.yMax() - box.getDY(),
+                                 die.xMin() + 10 * dbu + box.getDX(), die.yMax())
+            else:
+                odb.dbBox_create(bpin, layer, die.xMin() + 10 * dbu, die.yMin(),
+                                 die.xMin() + 10 * dbu + box.getDX(), die.yMin() + box.getDY())
     elif fault == "macro_orient":
         macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
         macro.setPlacementStatus("PLACED")

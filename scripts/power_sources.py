@@ -27,7 +27,9 @@ design.readDb(arguments[0])
 block = design.getBlock()
 dbu = block.getDefUnits()
 
-lines = [BEGIN, "[power]\n", 'mode = "func"\n', "macro_mw.fakeram_256x64 = 3.0\n"]
+# The SRAMs are inside the partitions, whose own configuration puts 3 mW on
+# each, and each partition copy counts here with its own run's power.
+lines = [BEGIN, "[power]\n", 'mode = "func"\n']
 for name in ("VDD", "VSS"):
     net = block.findNet(name)
     if net is None:

@@ -13,23 +13,29 @@ all.
 
 **Status: not signed off.** The partition has been taken through clock
 tree, routing, extraction and GDS, and through a full `signoff run`, with
-two misses open in `signoff/pending`. The top has its scan chains and a
-clock tree, and has not been routed to the end yet. The RTL is frozen at
-commit be7a1a5.
+two misses open in `signoff/pending`. The top has its scan chains, a clock
+tree balanced against the partitions, and has been routed with no router
+marker and streamed to GDS with the eight routed partitions. Its sign-off
+run (without `drc`, `gatesim` and `rtl`) fails on slack, clock slew and
+port skew, electrical slew, IR drop and two configuration entries; every
+miss is in `signoff/pending`. The RTL is frozen at commit be7a1a5.
 
 ## Targets and results
 
 Figures are from RTL be7a1a5 (`HEAP_DEPTH` 16), the partition's sign-off
 run on the flow of commit 5deaa99 and the unit's run on the flow of commit
-a3be537. Partition timing is extracted, at SS for setup and at SS, TT and FF
-for hold. The top's figures are after its clock tree, on estimated
-parasitics. All are with 5% OCV, 10% on the typical-only SRAM views (so SRAM
-figures are estimates) and the specification's uncertainty.
+effc5e5. Timing at both levels is extracted, at SS for setup and at SS, TT
+and FF for hold. All are with 5% OCV, 10% on the typical-only SRAM views (so
+SRAM figures are estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +11.5 ps; hold -6.4 ps at 1 to 11 endpoints | sign-off run, runs/part_route.rst |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | -285.9 ps setup, -3.8 ps hold after its clock tree; global route not finished | `make unit-cts`, runs/unit_route.rst |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -129.6 ps at 453 endpoints, hold -46.8 ps at FF on 184 | sign-off run, runs/unit_balance.rst |
+| timing in every mode, flat, extracted | no violation | setup -146.5 ps (func, bist), hold -46.8 ps (func, shift, fast) | `scripts/flat_timing.tcl` |
+| SRAM path setup slack, flat extracted | at least 25 ps | 134.9 ps | `scripts/flat_timing.tcl` |
+| static IR drop, top | 2.0% | 30.3% VSS, 28.4% VDD, 544.6 mW | sign-off `ir` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew 198.5 ps on 96 of 7,953 pins; port skew 63.7 ps; latency 661 ps | sign-off run |
 | clock tree, `bm25_part` | slew at most 60 ps at typical | 91.6 ps on 38 of 6,803 flops; latency 334 ps, skew 113 ps | sign-off run |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
@@ -38,40 +44,50 @@ figures are estimates) and the specification's uncertainty.
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
 | partition utilization | 53% | 53.1% routed | sign-off run, `scripts/check_floorplan.py` |
 | scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | `make part-final`, scan shift simulation on the placed partition |
-| scan chains, top | 4 own, 32 brought out | 1,988 to 1,989 own; all 36 shift in simulation (routed partition, placed top) | `make unit-place`, `scripts/scan_shift/scan_shift.py` |
-| SLVT share | at most 32% | 2.8% partition (routed), 8.3% top (after the tree) | floorplan check, `4_cts.rpt` |
+| scan chains, top | 4 own, 32 brought out | 1,988 to 1,989 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
+| SLVT share | at most 32% | 2.8% partition, 5.8% top (both routed) | floorplan check |
 | static IR drop, partition | 1.0% | 0.34% with 3 mW on each SRAM | sign-off run |
 | power, partition workload | none set | 66.2 mW, 58.8 mW of it in the SRAMs | sign-off run |
 | DRC, LVS, `bm25_part` | clean | pass (20,852 markers of the stock classes) | sign-off run |
+| LVS, routing, `bm25_unit` | clean | pass; 0 router markers; `drc` not run on the top | sign-off run |
 | gate-level runs, equivalence, `bm25_part` | pass | pass | sign-off run |
 | coverage, mutants | 90%, 85% and 70% caught | 99.6% lines, 99.4% branches; 29 of 30 and 19 of 20 caught at the unit, all at the partition | `make function` |
-| cells | about 231,000 | about 408,000 (47,834 x 8 + 45,403) | partition routed, top after its tree |
-| SRAM path setup slack, flat extracted | at least 25 ps | not run: the top is not routed yet | open |
-| static IR drop, top | 2.0% | not run | open |
-| timing in every mode, flat, extracted | no violation | not run | open |
+| cells | about 231,000 | about 428,000 (47,834 x 8 + 45,134) | both routed |
 
 ## What is open
 
 - `bm25_part` is routed, streamed and through a full sign-off run: 25
   checks pass, and hold (misses of 2 to 6 ps at a few endpoints) and the
   clock pin slew at typical (91.6 ps against 60 on 38 flops) are open in
-  `signoff/pending`. The scripted ECO on the routed database did not
-  converge on its first run, because the router rerouted every net that
-  kept guides. Clearing the guides of unchanged nets made 24 nets reroute
-  alone with no marker in a trial, but the fixed ECO has not yet run in the
-  flow.
-- `bm25_unit` has its own scan and a clock tree. Its tree brings the flops
-  behind its 134 clock gates up to 250 ps after the ungated ones, which
-  leaves setup at -285.9 ps after repair (runs/unit_route.rst). Its global
-  route did not finish: the router looped on overflow, which a trial map
-  places mostly in the 10 um channels between the partitions, where repair
-  and hold buffers were placed. The tree and a placement blockage over the
-  channels come next.
-- Not run on the top yet: detailed routing, GDS, the sign-off run, flat
-  timing across both levels with the SRAM margin, the scan shift through
-  the routed netlists, and the top's IR drop from its bump array.
-- The flow SDC of the unit still counts `mbist_start`'s input delay from the
-  mean clock arrival. The sign-off SDCs count it from the clock's source.
+  `signoff/pending`. The slew comes from the SRAM clock pins that the tree
+  stage hangs on register leaves. The scripted ECO on the routed database
+  failed twice in the router, the second time with the guides of unchanged
+  nets cleared (1.6 million markers, then a crash), so it stays out of the
+  chain (runs/part_route.rst). The fix goes into the partition's tree stage,
+  which reruns the partition and then the whole top.
+- `bm25_unit`: the tree stage now splits the clock gates by placement and
+  re-hangs gates and leaves onto nets of the right arrival, which took
+  setup after the tree from -285.9 to -180.5 ps and the hold buffers from
+  6,918 to 6,014. Rows exist only in the spine, and global route has no
+  overflow on any layer (140,435 before). The incremental route after the
+  global-route repair gave a false overflow of 1.9 million, so the top
+  routes the whole design again after that repair (runs/unit_balance.rst).
+- The top's setup misses are three groups of RTL paths, not skew: the
+  BIST status register ORing all 80 fail bits across the die, the beat
+  tally on the unregistered stream input (-224 and -189 ps at global route,
+  -130 ps worst once extracted), and the enables
+  of the register slice's split clock gates. Each needs an RTL change that
+  the freeze admits on these reports. None has been made.
+- The top's sign-off run also failed `clocks` (slew 198.5 ps at typical on
+  96 re-hung sinks, port registers up to 63.7 ps from their mean),
+  `electrical` (slew up to 0.54 ns on long nets from port buffers) and
+  `ir` (30% drop at the upper partitions, cause not traced). `structure`
+  (68 unread reserved stream bits) and `crossings` (partition chain inputs)
+  failed for want of configuration entries, which are now in
+  `signoff/bm25_unit.toml` and have not been run again. `levels` fails
+  while the partition's own run fails.
+- Not run on the top yet: `drc`, `gatesim` and `rtl` of the sign-off
+  command, and one whole `signoff run` with every check.
 - The locked planned sizes (`cells` 54,000 for the partition and 30,000 for
   the top) are twice the specification's estimates of 27,000 and 15,000.
   The design is far over the planned 231,000 cells once clock and hold
