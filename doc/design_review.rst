@@ -93,8 +93,9 @@ First round
      - The flow's SDC leaves ``scan_en`` free. Case analysis is set only in
        the sign-off SDCs.
      - sign-off timing in ``shift`` at the fast corner of the routed
-       partition: setup passes, hold misses by 4.0 ps at 11 endpoints
-       (open in ``signoff/pending``); the unit not yet run
+       partition: setup passes, hold misses by 4.0 ps at 11 endpoints;
+       routed unit in ``shift`` at FF: hold misses by 46.8 ps at 184
+       endpoints (both open in ``signoff/pending``)
    * - DR-10
      - A register right in front of the macro address makes head to write
        five cycles against a fixed four, and delays the weight read.
@@ -102,15 +103,17 @@ First round
      - The address reaches the macro through a select after the registers.
        Write data and enable stay registered.
      - ``latency`` (``posting_latency_cycles`` 15, at the limit), and flat
-       extracted timing of the SRAM paths (not yet run)
+       extracted timing of the SRAM paths: 134.9 ps of setup slack against
+       25 ps, collars included (runs/unit_balance.rst)
    * - DR-11
      - One sub-beat register within 400 um of every partition must sit east
        of the keep-out, so about 1,130 wires pass the keep-out twice.
      - minor
      - Two copies of the sub-beat register, west and east of the keep-out.
-     - top placement has the two copies west and east of the keep-out;
-       the top's global route has not finished (it looped on overflow whose
-       place is not yet known), so this stays open
+     - top placement has the two copies west and east of the keep-out; the
+       top's global route has no overflow on any layer, so none next to the
+       keep-out, and the top routed with no router marker
+       (runs/unit_balance.rst, with the routed picture); passes
    * - DR-12
      - The cell area estimate leaves 0.081 um2 for each non-scan cell, and
        growth to routing gives 54.5 to 57.6% against 53%.
