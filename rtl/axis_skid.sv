@@ -31,10 +31,15 @@ module axis_skid #(
 
   assign push        = in_valid & in_ready;
   assign head_load   = ~out_valid | out_pop;
-  assign head_enable = head_load & (skid_valid | push);
-  assign skid_enable = push & ~head_load;
 
-  assign skid_valid_next = skid_valid ? ~head_load : skid_enable;
+  // The entries load whenever a beat could arrive, whether or not one does,
+  // which keeps the stream's valid off the clock gates' enables and the pop
+  // off the skid entry's. An entry loaded without a beat is never read,
+  // because its valid flag stays low, and a full skid entry drops ready.
+  assign head_enable = head_load & (skid_valid | in_ready);
+  assign skid_enable = in_ready & out_valid;
+
+  assign skid_valid_next = skid_valid ? ~head_load : (push & ~head_load);
 
   // entries
   clock_gate u_head_gate (

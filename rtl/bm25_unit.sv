@@ -197,6 +197,9 @@ module bm25_unit
 
   // Sub-beat register, one copy on each side of the monitor keep-out. Half
   // h feeds columns 2h and 2h+1, with the masks as {upper, lower} per column.
+  // Its data loads whenever the slice holds a beat, not on the issue, so
+  // that the clock gates' enable comes straight from a register. Data
+  // loaded without an issue is never used, since the valid stays low.
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign half_in[h] = {sub_cfg, sub_idf, sub_data,
                          sub_mask[2*h+5], sub_mask[2*h+1], sub_mask[2*h+4], sub_mask[2*h]};
@@ -209,6 +212,7 @@ module bm25_unit
     .reset     (func_reset[REGION_WEST]),
     .scan_en   (scan_en),
     .in_valid  (sub_valid),
+    .in_load   (head_valid),
     .in_data   (half_in[0]),
     .out_valid (half_valid[0]),
     .out_data  (half_out[0])
@@ -221,6 +225,7 @@ module bm25_unit
     .reset     (func_reset[REGION_EAST]),
     .scan_en   (scan_en),
     .in_valid  (sub_valid),
+    .in_load   (head_valid),
     .in_data   (half_in[1]),
     .out_valid (half_valid[1]),
     .out_data  (half_out[1])
@@ -243,6 +248,7 @@ module bm25_unit
       .reset     (func_reset[REGION]),
       .scan_en   (scan_en),
       .in_valid  (half_valid[HALF]),
+      .in_load   (half_valid[HALF]),
       .in_data   (column_in),
       .out_valid (column_valid[c]),
       .out_data  (column_out)
@@ -586,6 +592,7 @@ module bm25_unit
     .reset     (func_reset[REGION_EAST]),
     .scan_en   (scan_en),
     .in_valid  (request_valid),
+    .in_load   (request_valid),
     .in_data   ({request_status, request_base}),
     .out_valid (root_request_valid),
     .out_data  ({root_request_status, root_request_base})

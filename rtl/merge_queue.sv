@@ -36,7 +36,10 @@ module merge_queue #(
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
-    assign shift_in      = pop & valid_above[j];
+    // The valid entries always form a run from entry 0, so an entry that
+    // loads with a valid entry above it is shifting, with or without a pop.
+    // That keeps the pop off the data select of every entry.
+    assign shift_in      = valid_above[j];
     assign entry_enable  = pop ? valid[j] : (push & ~valid[j] & valid_below[j]);
     assign valid_next[j] = pop ? (valid_above[j] | (push & valid[j])) : (valid[j] | (push & valid_below[j]));
 
@@ -84,6 +87,8 @@ module merge_queue #(
         else $error("merge queue overflow");
       assert (!pop || head_valid)
         else $error("merge queue popped while empty");
+      assert ((valid & ~valid_below) == '0)
+        else $error("merge queue entries not a run from the head");
     end
   end
 `endif

@@ -1,4 +1,4 @@
-// Spine register for the sub-beat bus, data gated by its valid
+// Spine register for the sub-beat bus, data gated by its load enable
 module spine_stage #(
   parameter int WIDTH = 8
 ) (
@@ -6,6 +6,7 @@ module spine_stage #(
   input  logic             reset,
   input  logic             scan_en,
   input  logic             in_valid,
+  input  logic             in_load,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data
@@ -15,7 +16,7 @@ module spine_stage #(
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

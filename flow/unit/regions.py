@@ -85,7 +85,7 @@ def make_region(name, insts, low, high):
 
 # The router stands at the west end beside the stream pins, and the merge
 # root at the east end beside m_axis with the top node and its queues.
-router = members(["u_slice", "u_router"])
+router = members(["u_tally", "u_slice", "u_router"])
 router_end = core.xMin() + length(router)
 root = members(["u_root", "g_upper_node[6].u_node", "g_inner_queue[4].u_queue", "g_inner_queue[5].u_queue"])
 root_start = core.xMax() - length(root)

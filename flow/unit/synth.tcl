@@ -31,7 +31,10 @@ foreach pattern $asap7_dont_use {
 dfflibmap -liberty $asap7_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
 opt -purge
 
-# logic, mapped for delay at the 1 ns period
+# logic, mapped for delay
+# The target is tighter than the period, because the router's issue cone
+# and the stream tally must fit in what is left after the port budget and
+# the wires along the spine (runs/rtl_timing.rst).
 set liberty_args {}
 foreach lib $libs {
   lappend liberty_args -liberty $lib
@@ -40,7 +43,7 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D 1000 -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -D $::env(UNIT_ABC_DELAY) -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
 
 # netlist clean-up
 setundef -zero

@@ -1,0 +1,89 @@
+Top-level setup misses traced to RTL and synthesis
+==================================================
+
+The routed top of :doc:`unit_balance` missed setup by up to 129.6 ps at 453
+endpoints in the sign-off run (func and bist, SS). Grouped by the unit that
+holds the endpoint, the misses were::
+
+   setup u_status                 2   -129.5
+   setup u_subbeat_west          30   -112.7
+   setup u_slice                181   -100.3
+   setup u_subbeat_east          30    -93.0
+   setup g_leaf_queue[4].u_queue 60    -65.6
+   setup g_leaf_queue[5].u_queue 93    -63.2
+   setup u_router                15    -45.1
+
+Causes
+------
+
+``u_status`` took the 80 fail bits of the partitions straight into one OR
+and one 80-way select, from partition ports that span the whole die::
+
+   Startpoint: u_part4 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_status/mbist_sel_fail$_SDFF_PP0_
+   -0.1295   slack (VIOLATED)
+
+The clock gates of both sub-beat copies and of the register slice took
+their enables from the router's issue decision, which runs through the
+beat decode, the per-partition counts and the credit compare. That path
+had 17 cell levels, with RVT XNOR2 cells of 80 ps among them, and then
+crossed 220 um of spine to the west sub-beat copy::
+
+   Startpoint: u_slice/out_data[512]$_DFF_P_
+   Endpoint: u_subbeat_west/u_data_gate/u_icg_13
+   -0.1127   slack (VIOLATED)
+
+The stream inputs reach the slice registers through the segment tally
+after the 400 ps port budget, 508 ps of logic and wire against 418 ps
+left. The merge queues of the leaf nodes put the pop on the data select of
+every entry, about 180 selects a queue.
+
+Synthesis mapped all of this with ABC's delay target at the full period
+(``abc -D 1000``), so none of these cones was mapped for speed.
+
+Fixes
+-----
+
+Each change keeps the posting latency at 15 cycles.
+
+* ``unit_status`` registers the partitions' done and fail bits once before
+  the OR and the select. The BIST status reaches its pins one cycle later
+  (``bist_cycles`` 2,569 became 2,570).
+* ``spine_stage`` takes a separate load enable. The sub-beat copies load
+  whenever the slice holds a beat, so their gates' enable is a register;
+  the valid flag alone says whether a sub-beat was issued.
+* ``axis_skid`` loads its skid entry whenever ready is high and the head
+  is full, and its head entry without regard to the stream's valid. Ready
+  and the valid flags still decide which entry holds a beat.
+* ``merge_queue`` selects shift or push from the valid flags alone, since
+  valid entries always form a run from the head. An assertion now checks
+  that run.
+* Synthesis of the top maps with a delay target of 350 ps
+  (``UNIT_ABC_DELAY``).
+
+The tally is unchanged. It is now kept in the router's placement region
+with the slice.
+
+Figures
+-------
+
+Synthesis alone, OpenSTA at SS with ideal clocks and no wires
+(``constraints/bm25_unit_flow.sdc``, func case analysis), on the RTL before
+the changes above:
+
+==============  ==========  ============  ===========
+ABC target      WNS (ps)    TNS (ps)      SLVT share
+==============  ==========  ============  ===========
+1000 ps         -177.1      -5,071.5      4.1%
+500 ps          -59.7       -154.4        5.6%
+350 ps          +133.0      0             9.7%
+==============  ==========  ============  ===========
+
+With the RTL changes as well, 350 ps gave +129.2 ps (in_ready of the
+slice) and 250 ps +134.4 ps, with 10.1% and 11.5% SLVT, so 350 ps was
+kept. The cell count of the top's logic barely moved. The unit bench, the
+mutants and coverage pass on the changed RTL, with 14.35 postings a cycle
+and a posting latency of 15 cycles.
+
+These figures are before placement and routing. The routed result is in
+the run table.
