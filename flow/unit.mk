@@ -23,6 +23,10 @@ UNIT_PART_STAGE ?= 6_final
 UNIT_PART_DB := $(BUILD)/bm25_part/$(UNIT_PART_STAGE).odb
 UNIT_CORNERS := slow typical fast
 
+# synthesis
+# ABC's delay target in ps, well under the period (runs/rtl_timing.rst)
+export UNIT_ABC_DELAY := 350
+
 # floorplan
 export UNIT_CORE_MARGIN := 1.08
 export UNIT_TRACK_USE := 0.6
@@ -49,8 +53,9 @@ export UNIT_CLOCK_CLUSTER := 20
 export UNIT_CLOCK_SPACING := 60
 export UNIT_CLOCK_DIAMETER := 50
 export UNIT_CLOCK_REACH := 120
+export UNIT_CLOCK_REGISTER_REACH := 25
 export UNIT_ECO_HOLD_MARGIN := 12
-export UNIT_HOLD_MARGIN := 5
+export UNIT_HOLD_MARGIN := 20
 
 # legalization
 # Rows are only in the spine, and a buffer of a south test pin starts up to
@@ -126,7 +131,8 @@ $(UNIT_VIEWS)/bm25_part_%.lib: $(UNIT_VIEWS)/bm25_part_%.stamp | $(UNIT)/lib/.un
 
 # synthesis
 $(UNIT)/1_synth.stamp: $(UNIT_VIEWS)/bm25_part_slow.lib FORCE
-	@$(STAMP) $@ $(YOSYS_VERSION) flow/unit/synth.tcl flow/common/asap7.tcl $(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_RTL)
+	@$(STAMP) $@ $(YOSYS_VERSION) --text "abc_delay=$(UNIT_ABC_DELAY)" flow/unit/synth.tcl flow/common/asap7.tcl \
+	  $(UNIT_VIEWS)/bm25_part_slow.lib $(UNIT_RTL)
 
 $(UNIT)/1_synth.v: $(UNIT)/1_synth.stamp | $(UNIT)/lib/.unzipped
 	UNIT_RTL="$(UNIT_RTL)" UNIT_PART_LIB=$(UNIT_VIEWS)/bm25_part_slow.lib TMPDIR=/tmp \
@@ -205,7 +211,7 @@ UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_
   $(UNIT_DISPLACEMENT) threads=$(THREADS)
 
 $(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH)" $(UNIT)/3_place.odb \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH)" $(UNIT)/3_place.odb \
 	  flow/unit/cts.tcl flow/unit/clock_balance.tcl flow/backend/cts.tcl $(UNIT_VIEWS)/bm25_part_slow.latency \
 	  $(UNIT_BACKEND)
 

@@ -173,12 +173,39 @@ proc register_target {} {
   return [expr {[mean $part_pins] + $latency}]
 }
 
+# Registers that the stream ports reach through logic alone, which
+# sign-off holds to 50 ps of their mean arrival
+proc port_registers {} {
+  set names [dict create]
+  set inputs [get_ports {s_axis_* m_axis_tready}]
+  set outputs [get_ports {s_axis_tready m_axis_t*}]
+  foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst ne "NULL"} {
+      dict set names [$db_inst getName] 1
+    }
+  }
+  return $names
+}
+
 proc balance_clock_sinks {pass max_distance} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
   estimate_parasitics -placement
 
   set target [register_target]
+
+  # The port registers' own mean, for the sinks that clock mostly those
+  set ports [port_registers]
+  set port_arrivals {}
+  foreach name [dict keys $ports] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[is_register $inst]} {
+      lappend port_arrivals [arrival [$inst findITerm CLK]]
+    }
+  }
+  set port_target [mean $port_arrivals]
 
   lassign [ungated_tree] nets movable
 
@@ -207,7 +234,11 @@ proc balance_clock_sinks {pass max_distance} {
   foreach inst $movable {
     set registers [registers_of $inst]
     if {[llength $registers]} {
-      set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $target}]
+      set at_ports [llength [lmap iterm $registers {
+        if {[dict exists $ports [[$iterm getInst] getName]]} {set iterm} else continue
+      }]]
+      set aim [expr {2 * $at_ports > [llength $registers] ? $port_target : $target}]
+      set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $aim}]
       lappend order [list $inst $late]
     }
   }
@@ -225,6 +256,9 @@ proc balance_clock_sinks {pass max_distance} {
     }
     set input [clock_pin_of $inst]
     set wanted [expr {[arrival $input] - $late}]
+    # A register's clock pin takes the new wire without a buffer, and at
+    # 120 um it broke the 60 ps slew limit, so registers stay close.
+    set reach [expr {[is_register $inst] ? $::env(UNIT_CLOCK_REGISTER_REACH) : $max_distance}]
     set best ""
     set best_error [expr {$size - 10.0}]
     foreach candidate $candidates {
@@ -233,7 +267,7 @@ proc balance_clock_sinks {pass max_distance} {
         continue
       }
       set wire [distance $driver $inst]
-      if {$wire > $max_distance} {
+      if {$wire > $reach} {
         continue
       }
       set count [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
@@ -255,8 +289,8 @@ proc balance_clock_sinks {pass max_distance} {
   }
   set removed [remove_idle_buffers]
   set spread [lsort -real $spread]
-  puts [format "clock balance pass %d: target %.1f ps, sinks %.1f to %.1f ps off, %d moved, %d buffers removed" \
-    $pass $target [lindex $spread 0] [lindex $spread end] $moves $removed]
+  puts [format "clock balance pass %d: target %.1f ps, ports %.1f ps (%d), sinks %.1f to %.1f ps off, %d moved, %d buffers removed" \
+    $pass $target $port_target [llength $port_arrivals] [lindex $spread 0] [lindex $spread end] $moves $removed]
 }
 
 # The register tree's root hung on the partitions' tree

@@ -9,10 +9,63 @@ load_level $build/5_1_grt.odb
 lassign [split $::env(LEVEL_SIGNAL_LAYERS) -] bottom top
 set_global_routing_layer_adjustment M2-M3 $::env(LEVEL_ADJUST_LOW)
 set_global_routing_layer_adjustment M4-$top $::env(LEVEL_ADJUST_HIGH)
+
+# Wide M7 for the south test pins
+# These nets cross a lower partition on M7 between the pin and its buffer
+# in the spine, about 150 um with no row on the way. At the minimum width
+# they broke the 320 ps slew limit by up to 220 ps at the slow corner.
+# 0.16 um is the next width that the layer's width table allows.
+create_ndr -name test_wide -width {M7 0.16} -spacing {M7 0.072}
+set block [ord::get_db_block]
+set die_bottom [[$block getDieArea] yMin]
+set widened 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set south 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] == $die_bottom} {
+        set south 1
+      }
+    }
+  }
+  if {$south && [$bterm getNet] ne "NULL"} {
+    assign_ndr -ndr test_wide -net [[$bterm getNet] getName]
+    incr widened
+  }
+}
+puts "reroute: $widened south test nets on wide M7"
+
+# Routes and slew repairs in turn
+# The repair in the global-route stage worked on the route before its own
+# buffers, and the long spine and port nets came out over the slew limit
+# once extracted. Each round fills the rows again after the repair. The
+# repair reads placement parasitics, because the global-route ones lapse
+# once the fill is gone (EST-0104), so a second round catches the nets that
+# the routed estimate still shows over.
+foreach round {1 2} {
+  global_route -guide_file $build/5_1_reroute.guide \
+    -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/5_1_reroute_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage $build/5_1_reroute_$round.rpt
+  report_corners $build/5_1_reroute_$round.rpt
+
+  remove_fillers
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
+  filler_placement $asap7_fill_cells
+  global_connect
+  check_placement -verbose
+  check_supply {VDD VSS}
+}
+
 global_route -guide_file $build/5_1_reroute.guide \
   -congestion_iterations 50 -verbose \
   -congestion_report_file $build/5_1_reroute_congestion.rpt
-
 estimate_parasitics -global_routing
 report_stage $build/5_1_reroute_timing.rpt
 report_corners $build/5_1_reroute_timing.rpt
