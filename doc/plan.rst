@@ -352,3 +352,14 @@ RTL freeze
 The RTL is frozen at commit be7a1a5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, and the commit
 that makes it names that reason.
+
+Changes since the freeze:
+
+=========  ==============================================  =====================
+commit     change                                          reason
+=========  ==============================================  =====================
+d8ddc06    BIST status bits registered at the top; clock    setup misses of the
+           gate enables of the slice and sub-beat copies    routed top's sign-off
+           from registers; merge queue data select from     run, up to -129.6 ps
+           the valid flags                                  (runs/rtl_timing.rst)
+=========  ==============================================  =====================
