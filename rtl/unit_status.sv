@@ -13,28 +13,36 @@ module unit_status
   output logic [UNIT_MACROS-1:0]                  fail_bits
 );
 
-  logic [PART_N-1:0]      done_copy;
-  logic [UNIT_MACROS-1:0] fail_copy;
-  logic                   selected;
+  logic [PART_N-1:0] done_copy;
+  logic [PART_N-1:0] fail_copy;
+  logic [PART_N-1:0] selected_copy;
 
-  // The partitions' status bits are registered once before they are
-  // combined, because the partitions span the die and the OR of all 80 fail
-  // bits would not reach one register in a cycle. Every status output is
-  // one cycle later for it. The collars keep their fail bits sticky until
-  // the next start or reset, so the status read takes this copy.
+  // The partitions span the die, so each one's status is reduced and
+  // registered before the bits are combined, and every status output is a
+  // cycle later for it. The top's own flops fill its four scan chains
+  // almost to the limit of 2,000 each, so only three bits a partition are
+  // kept. The collars keep their fail bits sticky until the next start or
+  // reset, and the status read takes them directly.
   // macro m = 10N + j
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      done_copy <= '0;
-      fail_copy <= '0;
-    end else begin
-      done_copy <= part_done;
-      fail_copy <= part_fail;
+  for (genvar n = 0; n < PART_N; n++) begin : g_part
+    logic chosen;
+
+    assign chosen = (mbist_sel >= 7'(n * PART_MACROS)) & (mbist_sel < 7'((n + 1) * PART_MACROS));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        done_copy[n]     <= 1'b0;
+        fail_copy[n]     <= 1'b0;
+        selected_copy[n] <= 1'b0;
+      end else begin
+        done_copy[n]     <= part_done[n];
+        fail_copy[n]     <= |part_fail[n];
+        selected_copy[n] <= chosen & part_fail[n][mbist_sel - 7'(n * PART_MACROS)];
+      end
     end
   end
 
-  assign fail_bits = fail_copy;
-  assign selected  = (mbist_sel < 7'(UNIT_MACROS)) ? fail_copy[mbist_sel] : 1'b0;
+  assign fail_bits = part_fail;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -44,7 +52,7 @@ module unit_status
     end else begin
       mbist_done     <= &done_copy;
       mbist_fail     <= |fail_copy;
-      mbist_sel_fail <= selected;
+      mbist_sel_fail <= |selected_copy;
     end
   end
 

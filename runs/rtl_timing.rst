@@ -46,9 +46,13 @@ Fixes
 
 Each change keeps the posting latency at 15 cycles.
 
-* ``unit_status`` registers the partitions' done and fail bits once before
-  the OR and the select. The BIST status reaches its pins one cycle later
-  (``bist_cycles`` 2,569 became 2,570).
+* ``unit_status`` reduces each partition's status to three registered
+  bits (done, any fail, and the fail bit that ``mbist_sel`` picks) before
+  they are combined. The BIST status reaches its pins one cycle later
+  (``bist_cycles`` 2,569 became 2,570). A first version registered all 88
+  done and fail bits; the top then had 8,041 flops, and the scan stitch
+  stopped on chains of 2,010 and 2,011 flops against the limit of 2,000.
+  With three bits a partition the top has 7,977.
 * ``spine_stage`` takes a separate load enable. The sub-beat copies load
   whenever the slice holds a beat, so their gates' enable is a register;
   the valid flag alone says whether a sub-beat was issued.
