@@ -66,7 +66,7 @@ export PART_CLOCK_CLUSTER := 20
 export PART_CLOCK_SPACING :=
 export PART_CLOCK_DIAMETER := 40
 export PART_ECO_HOLD_MARGIN := 12
-export PART_HOLD_MARGIN := 10
+export PART_HOLD_MARGIN := 18
 
 # routing
 export PART_ADJUST_LOW := 0.35

@@ -91,3 +91,42 @@ and a posting latency of 15 cycles.
 
 These figures are before placement and routing. The routed result is in
 the run table.
+
+The top run on these changes
+----------------------------
+
+``make unit-final`` (8 threads, flow of commit 421edee, on the partition of
+:doc:`part_route`) ran through placement and the clock tree and stopped in
+global routing.
+
+Placement reached WNS -0.4 ps with ideal clocks. After the tree, setup was
+-132.5 ps (TNS -15,244.7 ps) and hold -58.8 ps. The worst paths are now the
+stream inputs into the slice, and the cause is the spread of the port
+registers' clock, not logic. The input budget counts from the mean arrival
+at the port registers (733.2 ps), and some slice registers are clocked at
+590.1 ps::
+
+   733.2  733.2   clock network delay (propagated)
+   400.0 1133.2 ^ input external delay
+   ...
+   590.1 1590.1   clock network delay (propagated)
+   -132.5   slack (VIOLATED)
+
+The port registers' clock spread from 653 to 827 ps in the placement
+estimate. Their gates hang on leaf nets of the tree, and the balance script
+moves a leaf's buffer as a whole, so a gate 70 ps off the leaf's average
+stays where it is. Letting gates on leaves move on their own was tried on
+the same placed database: the passes moved 483, 336, 220 and 178 sinks and
+the spread grew to -264 to +150 ps, so that change was dropped.
+
+Global routing stopped in the repair, inside the incremental route::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (32, 352) usage=65535 limit=3400
+
+This is the same edge counter that gave the false 1.9 million overflow in
+:doc:`unit_balance`. The unit's global-route stage now repairs on
+placement parasitics without the incremental route, since the reroute stage
+routes the whole design again afterwards. That change has not run yet.
+
+The slice's port skew is the next fix, and with it the hold repair, which
+stopped at -58.8 ps after 140 buffers.

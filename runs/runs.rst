@@ -91,3 +91,23 @@ counts the router's markers after detailed routing.
      - none (full route after repair)
      - 0
      - 826.0 x 382.9 um
+   * - :doc:`rtl_timing`
+     - ``bm25_unit``
+     - 421edee
+     - clock tree; global route stopped (GRT-0229)
+     - -132.5
+     - -15,244.7
+     - -58.8
+     - not reached
+     - not run
+     - 826.0 x 382.9 um
+   * - :doc:`part_tree`
+     - ``bm25_part``
+     - 421edee
+     - GDS and full sign-off
+     - +9.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 194.0 x 141.2 um, 6,888.9 um2 of cells

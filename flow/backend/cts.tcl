@@ -102,10 +102,29 @@ proc nearest_leaf {iterm} {
   return $best
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, a copy of the
+# leaf's buffer driven from the leaf's input. Hung on the leaf itself, the
+# SRAM pin and its wire pushed the leaf's flops over the 60 ps clock slew
+# limit (runs/part_route.rst).
+set block [ord::get_db_block]
 foreach iterm $sram_clock_pins {
   set leaf [nearest_leaf $iterm]
-  $iterm connect $leaf
-  puts "SRAM [[$iterm getInst] getName] clock on [$leaf getName]"
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  set sram [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $sram _]]
+  set net [odb::dbNet_create $block [$buffer getName]_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {int($x) - 2 * [$block getDefUnits]}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $sram clock on [$buffer getName], beside leaf [$leaf getName]"
 }
 
 # constraints with the tree built

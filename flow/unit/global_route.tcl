@@ -1,14 +1,31 @@
-# Global route of the unit: the shared stage, with the route after repair
-# allowed to end with overflow
-# The repair's hold and setup buffers left congestion in the incremental
-# route (runs/unit_balance.rst). The stage goes on and reports it, and
-# detailed routing then shows whether it clears.
+# Global route of the unit: the shared stage, with the repair on placement
+# parasitics and no incremental route
+# The incremental route around the repair first ended with a false 1.9
+# million overflow (runs/unit_balance.rst) and then stopped on GRT-0229, an
+# edge usage of 65,535 (runs/rtl_timing.rst). The repair here reads
+# placement parasitics instead, and the reroute stage routes the whole
+# design again afterwards.
+set unit_routes_stale 0
+
 rename global_route route_globally
 proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    set ::unit_routes_stale 1
+    estimate_with_tool -placement
+    return
+  }
   if {"-end_incremental" in $args} {
-    lappend args -allow_congestion -verbose
+    return
   }
   route_globally {*}$args
+}
+
+rename estimate_parasitics estimate_with_tool
+proc estimate_parasitics {args} {
+  if {$::unit_routes_stale && "-global_routing" in $args} {
+    set args [lreplace $args [lsearch $args -global_routing] [lsearch $args -global_routing] -placement]
+  }
+  estimate_with_tool {*}$args
 }
 
 source flow/backend/global_route.tcl
