@@ -362,4 +362,7 @@ d8ddc06    BIST status bits registered at the top; clock    setup misses of the
            gate enables of the slice and sub-beat copies    routed top's sign-off
            from registers; merge queue data select from     run, up to -129.6 ps
            the valid flags                                  (runs/rtl_timing.rst)
+421edee    BIST status reduced to three registered bits a   scan stitch stopped on
+           partition                                        top chains of 2,010
+                                                            flops (limit 2,000)
 =========  ==============================================  =====================

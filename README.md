@@ -11,43 +11,46 @@ all.
 
 ![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
 
-**Status: not signed off.** The partition has been taken through clock
-tree, routing, extraction and GDS, and through a full `signoff run`, with
-two misses open in `signoff/pending`. The top has its scan chains, a clock
-tree balanced against the partitions, and has been routed with no router
-marker and streamed to GDS with the eight routed partitions. Its sign-off
-run (without `drc`, `gatesim` and `rtl`) fails on slack, clock slew and
-port skew, electrical slew, IR drop and two configuration entries; every
-miss is in `signoff/pending`. The RTL is frozen at commit be7a1a5.
+**Status: not signed off.** The partition has been taken again through
+clock tree, routing, extraction and GDS with its SRAM clocks on buffers of
+their own, and through a full `signoff run`: 23 checks pass, and data pin
+slew (342.6 ps against 320 on 9 pins) is open in `signoff/pending`. The top
+was last routed, streamed and signed off (without `drc`, `gatesim` and
+`rtl`) on commit effc5e5, and that run fails on slack, clock slew and port
+skew, electrical slew, IR drop and levels. Since then its RTL, synthesis
+target, power grid and routing stages have changed on that run's reports,
+and the top has been taken only to its clock tree on them. The RTL was
+frozen at commit be7a1a5 and has changed since with the reasons that
+`doc/plan.rst` lists.
 
 ## Targets and results
 
-Figures are from RTL be7a1a5 (`HEAP_DEPTH` 16), the partition's sign-off
-run on the flow of commit 5deaa99 and the unit's run on the flow of commit
-effc5e5. Timing at both levels is extracted, at SS for setup and at SS, TT
+Figures are from the partition's sign-off run on commit cacd6c4 (RTL
+421edee, `HEAP_DEPTH` 16) and the unit's run on the flow and RTL of commit
+effc5e5, unless the row says otherwise. Timing at both levels is extracted, at SS for setup and at SS, TT
 and FF for hold. All are with 5% OCV, 10% on the typical-only SRAM views (so
 SRAM figures are estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +11.5 ps; hold -6.4 ps at 1 to 11 endpoints | sign-off run, runs/part_route.rst |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +9.6 ps, hold +7.1 ps | sign-off run, runs/part_tree.rst |
 | clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -129.6 ps at 453 endpoints, hold -46.8 ps at FF on 184 | sign-off run, runs/unit_balance.rst |
 | timing in every mode, flat, extracted | no violation | setup -146.5 ps (func, bist), hold -46.8 ps (func, shift, fast) | `scripts/flat_timing.tcl` |
 | SRAM path setup slack, flat extracted | at least 25 ps | 134.9 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 30.3% VSS, 28.4% VDD, 544.6 mW | sign-off `ir` |
+| static IR drop, top | 2.0% | 30.3% VSS, 28.4% VDD, 544.6 mW; new grid 1.79% VDD and 1.47% VSS in an analysis of the floorplan alone (commit f8ff436) | sign-off `ir`, runs/rtl_timing.rst |
 | clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew 198.5 ps on 96 of 7,953 pins; port skew 63.7 ps; latency 661 ps | sign-off run |
-| clock tree, `bm25_part` | slew at most 60 ps at typical | 91.6 ps on 38 of 6,803 flops; latency 334 ps, skew 113 ps | sign-off run |
+| clock tree, `bm25_part` | slew at most 60 ps at typical | pass | sign-off run |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
-| BIST, clean run | at most 3,000 cycles | 2,569 | bench `bist` |
+| BIST, clean run | at most 3,000 cycles | 2,570 (RTL 421edee) | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
 | partition utilization | 53% | 53.1% routed | sign-off run, `scripts/check_floorplan.py` |
 | scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | `make part-final`, scan shift simulation on the placed partition |
 | scan chains, top | 4 own, 32 brought out | 1,988 to 1,989 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
 | SLVT share | at most 32% | 2.8% partition, 5.8% top (both routed) | floorplan check |
 | static IR drop, partition | 1.0% | 0.34% with 3 mW on each SRAM | sign-off run |
-| power, partition workload | none set | 66.2 mW, 58.8 mW of it in the SRAMs | sign-off run |
+| power, partition workload | none set | 66.4 mW | sign-off run |
 | DRC, LVS, `bm25_part` | clean | pass (20,852 markers of the stock classes) | sign-off run |
 | LVS, routing, `bm25_unit` | clean | pass; 0 router markers; `drc` not run on the top | sign-off run |
 | gate-level runs, equivalence, `bm25_part` | pass | pass | sign-off run |
@@ -56,36 +59,38 @@ SRAM figures are estimates) and the specification's uncertainty.
 
 ## What is open
 
-- `bm25_part` is routed, streamed and through a full sign-off run: 25
-  checks pass, and hold (misses of 2 to 6 ps at a few endpoints) and the
-  clock pin slew at typical (91.6 ps against 60 on 38 flops) are open in
-  `signoff/pending`. The slew comes from the SRAM clock pins that the tree
-  stage hangs on register leaves. The scripted ECO on the routed database
-  failed twice in the router, the second time with the guides of unchanged
-  nets cleared (1.6 million markers, then a crash), so it stays out of the
-  chain (runs/part_route.rst). The fix goes into the partition's tree stage,
-  which reruns the partition and then the whole top.
-- `bm25_unit`: the tree stage now splits the clock gates by placement and
-  re-hangs gates and leaves onto nets of the right arrival, which took
-  setup after the tree from -285.9 to -180.5 ps and the hold buffers from
-  6,918 to 6,014. Rows exist only in the spine, and global route has no
-  overflow on any layer (140,435 before). The incremental route after the
-  global-route repair gave a false overflow of 1.9 million, so the top
-  routes the whole design again after that repair (runs/unit_balance.rst).
-- The top's setup misses are three groups of RTL paths, not skew: the
-  BIST status register ORing all 80 fail bits across the die, the beat
-  tally on the unregistered stream input (-224 and -189 ps at global route,
-  -130 ps worst once extracted), and the enables
-  of the register slice's split clock gates. Each needs an RTL change that
-  the freeze admits on these reports. None has been made.
-- The top's sign-off run also failed `clocks` (slew 198.5 ps at typical on
-  96 re-hung sinks, port registers up to 63.7 ps from their mean),
-  `electrical` (slew up to 0.54 ns on long nets from port buffers) and
-  `ir` (30% drop at the upper partitions, cause not traced). `structure`
-  (68 unread reserved stream bits) and `crossings` (partition chain inputs)
-  failed for want of configuration entries, which are now in
-  `signoff/bm25_unit.toml` and have not been run again. `levels` fails
-  while the partition's own run fails.
+- `bm25_part` ran again from its clock tree with each SRAM clock pin on a
+  buffer of its own and an 18 ps hold margin. Its full sign-off run passes
+  23 checks, slack and clocks among them. Data pin slew misses by up to
+  22.6 ps on 9 pins and is pending, cause not traced (runs/part_tree.rst).
+  The scripted ECO on the routed database stays out of the chain, after two
+  failures in the router (runs/part_route.rst).
+- The routed top (commit effc5e5) missed setup on three groups of RTL
+  paths: the BIST status OR of all 80 fail bits, the clock-gate enables of
+  the slice and sub-beat copies behind the router's issue decision, and
+  the merge queues' pop on every data select. The RTL now registers three
+  status bits a partition, takes those enables from registers and selects
+  queue data from the valid flags, and synthesis maps the top for 350 ps.
+  Synthesis alone went from -177.1 to +129.2 ps (runs/rtl_timing.rst).
+- The top has been taken on these changes only to its clock tree, where
+  setup is -132.5 ps and hold -58.8 ps. The stream inputs now miss because
+  the slice registers' clock spreads from 590 to 827 ps around the mean
+  that the input budget counts from. The balance script moves a leaf's
+  buffer as a whole, and moving gates on leaves one by one made the spread
+  worse. This is the next fix.
+- Global routing of that run stopped on GRT-0229 (an edge usage of 65,535)
+  in the incremental route around the repair. The stage now repairs on
+  placement parasitics without it, which has not run yet.
+- The top's power grid was rebuilt after the 30% IR drop was traced to its
+  joins to the partitions' M6 pins. An analysis of the new floorplan gives
+  1.79% on VDD and 1.47% on VSS, against a limit of 2%. The reroute stage
+  now widens the south test nets on M7 and repairs slew between full
+  routes, for the electrical misses. The clock balance keeps re-hung
+  registers within 25 um, for the clock slew misses. None of this has been
+  routed or signed off yet.
+- `structure` and `crossings` of the top failed for want of configuration
+  entries, which are now in `signoff/bm25_unit.toml` and have not been run
+  again. `levels` fails while the partition's own run fails.
 - Not run on the top yet: `drc`, `gatesim` and `rtl` of the sign-off
   command, and one whole `signoff run` with every check.
 - The locked planned sizes (`cells` 54,000 for the partition and 30,000 for
