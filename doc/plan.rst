@@ -14,12 +14,12 @@ document explains how the design meets them.
 Levels
 ------
 
-=============  ============  ==========  =======================  ===================
-level          module        instances   cells (plan estimate)    macros
-=============  ============  ==========  =======================  ===================
-top            ``bm25_unit``  1          15,000 own               8 partitions
-partition      ``bm25_part``  8          27,000 each              10 ``fakeram_256x64``
-=============  ============  ==========  =======================  ===================
+=============  ==============  ==========  =======================  ===================
+level          module          instances   cells (plan estimate)    macros
+=============  ==============  ==========  =======================  ===================
+top            ``bm25_unit``    1          15,000 own               8 partitions
+partition      ``bm25_part``    8          27,000 each              10 ``fakeram_256x64``
+=============  ==============  ==========  =======================  ===================
 
 ``HEAP_DEPTH`` is 16, the smallest the specification accepts, because the
 first synthesis counted far more cells than the estimates: 39,591 for the
