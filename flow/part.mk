@@ -67,6 +67,7 @@ export PART_CLOCK_SPACING :=
 export PART_CLOCK_DIAMETER := 40
 export PART_ECO_HOLD_MARGIN := 12
 export PART_HOLD_MARGIN := 18
+export PART_SLEW_TARGET := 300
 
 # routing
 export PART_ADJUST_LOW := 0.35
@@ -96,6 +97,7 @@ $(PART)/%: export LEVEL_CLOCK_DIAMETER = $(PART_CLOCK_DIAMETER)
 $(PART)/%: export LEVEL_CLOCK_SPACING = $(PART_CLOCK_SPACING)
 $(PART)/%: export LEVEL_HOLD_MARGIN = $(PART_HOLD_MARGIN)
 $(PART)/%: export LEVEL_ECO_HOLD_MARGIN = $(PART_ECO_HOLD_MARGIN)
+$(PART)/%: export LEVEL_SLEW_TARGET = $(PART_SLEW_TARGET)
 $(PART)/%: export LEVEL_ADJUST_LOW = $(PART_ADJUST_LOW)
 $(PART)/%: export LEVEL_ADJUST_HIGH = $(PART_ADJUST_HIGH)
 $(PART)/%: export LEVEL_DISPLACEMENT =
@@ -221,9 +223,18 @@ $(PART)/5_3_eco.stamp: $(PART)/5_2_route.odb FORCE
 $(PART)/5_3_eco.odb: $(PART)/5_3_eco.stamp | $(PART)/lib/.unzipped
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_eco.log flow/backend/eco.tcl
 
+# slew repair by threshold-voltage swap on the routed database
+$(PART)/5_3_slew.stamp: $(PART)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "slew $(PART_SLEW_TARGET)" $(PART)/5_2_route.odb \
+	  flow/backend/slew_swap.tcl flow/backend/slew_apply.tcl $(PART_BACKEND)
+
+$(PART)/5_3_slew.odb: $(PART)/5_3_slew.stamp | $(PART)/lib/.unzipped
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_slew.log flow/backend/slew_swap.tcl
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_slew_apply.log flow/backend/slew_apply.tcl
+
 # final database, netlist, extraction and GDS
-$(PART)/6_final.stamp: $(PART)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_2_route.odb flow/backend/final.tcl flow/common/stream_gds.sh \
+$(PART)/6_final.stamp: $(PART)/5_3_slew.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(PART)/5_3_slew.odb flow/backend/final.tcl flow/common/stream_gds.sh \
 	  $(PART_BACKEND)
 
 $(PART)/6_final.gds: $(PART)/6_final.stamp | $(PART)/lib/.unzipped

@@ -54,8 +54,12 @@ export UNIT_CLOCK_SPACING := 60
 export UNIT_CLOCK_DIAMETER := 50
 export UNIT_CLOCK_REACH := 120
 export UNIT_CLOCK_REGISTER_REACH := 25
+export UNIT_PORT_CLOCK_GROUP := 16
+export UNIT_PORT_CLOCK_DIAMETER := 40
+export UNIT_PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export UNIT_ECO_HOLD_MARGIN := 12
 export UNIT_HOLD_MARGIN := 20
+export UNIT_SLEW_TARGET := 300
 
 # legalization
 # Rows are only in the spine, and a buffer of a south test pin starts up to
@@ -88,6 +92,7 @@ $(UNIT)/%: export LEVEL_CLOCK_DIAMETER = $(UNIT_CLOCK_DIAMETER)
 $(UNIT)/%: export LEVEL_CLOCK_SPACING = $(UNIT_CLOCK_SPACING)
 $(UNIT)/%: export LEVEL_HOLD_MARGIN = $(UNIT_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_ECO_HOLD_MARGIN = $(UNIT_ECO_HOLD_MARGIN)
+$(UNIT)/%: export LEVEL_SLEW_TARGET = $(UNIT_SLEW_TARGET)
 $(UNIT)/%: export LEVEL_ADJUST_LOW = $(UNIT_ADJUST_LOW)
 $(UNIT)/%: export LEVEL_ADJUST_HIGH = $(UNIT_ADJUST_HIGH)
 $(UNIT)/%: export LEVEL_DISPLACEMENT = $(UNIT_DISPLACEMENT)
@@ -211,7 +216,7 @@ UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_
   $(UNIT_DISPLACEMENT) threads=$(THREADS)
 
 $(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH)" $(UNIT)/3_place.odb \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH) ports=$(UNIT_PORT_CLOCK_GROUP) $(UNIT_PORT_CLOCK_DIAMETER) $(UNIT_PORT_CLOCK_BUFFER)" $(UNIT)/3_place.odb \
 	  flow/unit/cts.tcl flow/unit/clock_balance.tcl flow/backend/cts.tcl $(UNIT_VIEWS)/bm25_part_slow.latency \
 	  $(UNIT_BACKEND)
 
@@ -251,9 +256,18 @@ $(UNIT)/5_3_eco.stamp: $(UNIT)/5_2_route.odb FORCE
 $(UNIT)/5_3_eco.odb: $(UNIT)/5_3_eco.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_eco.log flow/backend/eco.tcl
 
+# slew repair by threshold-voltage swap on the routed database
+$(UNIT)/5_3_slew.stamp: $(UNIT)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "slew $(UNIT_SLEW_TARGET)" $(UNIT)/5_2_route.odb \
+	  flow/backend/slew_swap.tcl flow/backend/slew_apply.tcl $(UNIT_BACKEND)
+
+$(UNIT)/5_3_slew.odb: $(UNIT)/5_3_slew.stamp | $(UNIT)/lib/.unzipped
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew.log flow/backend/slew_swap.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew_apply.log flow/backend/slew_apply.tcl
+
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_2_route.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped

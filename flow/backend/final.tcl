@@ -1,6 +1,6 @@
 # Final database and netlist, extraction and timing at both corners
 source flow/backend/level.tcl
-load_level $build/5_2_route.odb
+load_level $build/5_3_slew.odb
 check_placement -verbose
 check_supply {VDD VSS}
 

@@ -43,6 +43,9 @@ write_timing_model -library_name bm25_part_$corner -cell_name bm25_part $views/b
 # mean clock arrival at the port registers
 # The unit's tree aims its own registers at the partition clk pin's arrival
 # plus this figure, so that paths across the boundary see little skew.
+# Registers count through up to eight buffers: with the partition's hold
+# margin at 18 ps, hold buffers stand in chains between most input pins and
+# their registers, and a limit of four found 84 registers behind 9 pins.
 proc registers_on {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -50,7 +53,7 @@ proc registers_on {net depth} {
     set master [[$inst getMaster] getName]
     if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} {
       lappend found [$inst getName]/CLK
-    } elseif {$depth < 4 && ([string match BUF* $master] || [string match HB* $master])} {
+    } elseif {$depth < 8 && ([string match BUF* $master] || [string match HB* $master])} {
       foreach other [$inst getITerms] {
         if {$other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
           lappend found {*}[registers_on [$other getNet] [expr {$depth + 1}]]

@@ -196,7 +196,9 @@ proc balance_clock_sinks {pass max_distance} {
 
   set target [register_target]
 
-  # The port registers' own mean, for the sinks that clock mostly those
+  # The port registers' mean, for the log. Their sinks aim at the target
+  # like every other, because with leaves of their own an aim at their own
+  # mean drifted 120 ps behind the other registers.
   set ports [port_registers]
   set port_arrivals {}
   foreach name [dict keys $ports] {
@@ -234,11 +236,7 @@ proc balance_clock_sinks {pass max_distance} {
   foreach inst $movable {
     set registers [registers_of $inst]
     if {[llength $registers]} {
-      set at_ports [llength [lmap iterm $registers {
-        if {[dict exists $ports [[$iterm getInst] getName]]} {set iterm} else continue
-      }]]
-      set aim [expr {2 * $at_ports > [llength $registers] ? $port_target : $target}]
-      set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $aim}]
+      set late [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $target}]
       lappend order [list $inst $late]
     }
   }
@@ -363,4 +361,128 @@ proc share_trunk {} {
   $input connect $best
   set removed [remove_idle_buffers]
   puts [format "register tree root: %.1f ps wanted, on %s, %d chain buffers removed" $wanted [$best getName] $removed]
+}
+
+# Port registers on leaves of their own
+# The tree builder clusters sinks by place alone, so one leaf clocks port
+# registers and others together, and the balancing aims a leaf at one
+# group only. At the top's tree stage the port registers then spread from
+# 590 to 827 ps around a mean of 733 (runs/rtl_timing.rst), and sign-off
+# holds them to 50 ps of their mean. Here each clock gate whose registers
+# are mostly port registers, and each port register hung straight on the
+# tree, moves to a new leaf buffer that clocks only its own kind: gates
+# with gates, registers with registers, in groups of at most `size` within
+# `diameter` um. A new buffer hangs on the input net of the leaf that its
+# first sink came from, so that the old leaf stays a leaf, and the
+# balancing passes then aim it at the registers' target.
+proc port_groups {sinks size diameter} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set units [[ord::get_db_block] getDefUnits]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($units)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $diameter} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks {
+    lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set groups [expr {int(ceil([llength $sorted] / double($size)))}]
+  set split [expr {$groups > 1 ? ($groups / 2) * $size : [llength $sorted] / 2}]
+  return [concat [port_groups [lrange $sorted 0 [expr {$split - 1}]] $size $diameter] \
+                 [port_groups [lrange $sorted $split end] $size $diameter]]
+}
+
+proc port_clock_leaves {size diameter master_name} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set ports [port_registers]
+  lassign [ungated_tree] nets movable
+  set tree_nets $nets
+  foreach inst $movable {
+    if {[is_buffer $inst]} {
+      lappend tree_nets [[output_of $inst] getNet]
+    }
+  }
+
+  # port sinks straight on the tree, by kind
+  set kinds [dict create gate {} register {}]
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[dict exists $ports [$inst getName]]} {
+          dict lappend kinds register $iterm
+        }
+      } elseif {[is_gate $inst]} {
+        set below [registers_of $inst]
+        set at_ports [llength [lmap register $below {
+          if {[dict exists $ports [[$register getInst] getName]]} {set register} else continue
+        }]]
+        if {[llength $below] && 2 * $at_ports > [llength $below]} {
+          dict lappend kinds gate $iterm
+        }
+      }
+    }
+  }
+
+  set made 0
+  set moved 0
+  dict for {kind sinks} $kinds {
+    if {![llength $sinks]} {
+      continue
+    }
+    foreach group [port_groups $sinks $size $diameter] {
+      # the input net of the first sink's leaf, or the sink's own net
+      # where that is an inner net of the tree
+      set first_net [[lindex $group 0] getNet]
+      set driver [net_driver $first_net]
+      if {$driver ne "" && [is_buffer $driver] && [lsearch -exact $nets $first_net] < 0} {
+        set source [[clock_pin_of $driver] getNet]
+      } else {
+        set source $first_net
+      }
+      set buffer [odb::dbInst_create $block $master port_clkbuf_$made]
+      set net [odb::dbNet_create $block port_clknet_$made]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+        incr moved
+      }
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign [[$sink getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr made
+    }
+  }
+  set removed [remove_idle_buffers]
+  puts [format "port leaves: %d gates and %d registers moved to %d buffers of their own, %d idle buffers removed" \
+    [llength [dict get $kinds gate]] [llength [dict get $kinds register]] $made $removed]
 }

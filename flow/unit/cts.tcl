@@ -6,6 +6,7 @@ rename clock_tree_synthesis build_clock_tree
 proc clock_tree_synthesis {args} {
   build_clock_tree {*}$args
   share_trunk
+  port_clock_leaves $::env(UNIT_PORT_CLOCK_GROUP) $::env(UNIT_PORT_CLOCK_DIAMETER) $::env(UNIT_PORT_CLOCK_BUFFER)
   foreach pass {1 2 3 4} {
     balance_clock_sinks $pass $::env(UNIT_CLOCK_REACH)
   }
