@@ -50,3 +50,46 @@ power, workload             66.2 mW         66.4 mW
 The top in this session was built on the earlier partition, since this run
 finished while the top was already under way. The next top run takes this
 partition.
+
+Slew repair by threshold-voltage swap
+-------------------------------------
+
+The nine pins over the slew limit sat on three nets. Two NAND2x1 cells
+each drove a 60 to 75 um net to placement buffers, and a BUFx10 buffer
+(``place6536``) drove 60 loads spread over 39 x 15 um. The repair at global
+route had read all of them within the limit. A new stage after detailed
+routing (``flow/backend/slew_swap.tcl``) extracts the routed database, lists
+every pin over 300 ps, and swaps each one's driver to its SLVT twin, which
+has the same footprint and pins, so no wire changes. The list is applied to
+a fresh copy of the routed database (``flow/backend/slew_apply.tcl``). The
+first version wrote the database that it had extracted, and the sign-off
+run of that GDS failed ``lvs`` and ``routing`` on 15,016 M2 minimum-area
+and 5,915 corner-spacing markers, because extraction drops the router's
+patches::
+
+   swapped _39755_: NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_SL
+   swapped place6536: BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+   slew swap: 5 drivers to SLVT, 52 pins still over 300 ps
+
+The three partition views written from the new database are identical,
+byte for byte, to the ones before, so the top needed no new run for it.
+The full ``signoff run`` of this database (flow of commit 67d3cd8)
+passes 27 checks, ``drc``, ``lvs``, ``routing``, ``slack``,
+``clocks``, ``ir`` and ``gatesim`` among them. Only ``electrical`` stays
+open::
+
+   fail slew/func/FF: 3 pins over; worst _68262_/A2 0.3223 ns (at most 0.32), _68484_/A2 0.321 ns (at most 0.32)
+
+These three are loads of ``place6536``. Its wire sets their slew, and the
+faster driver took only 2 ps off. The fix is to split the net, which needs
+routing again.
+
+==========================  ==============  ==============
+figure                      before          after
+==========================  ==============  ==============
+data pin slew, SS           342.6 ps on 9   within limit
+data pin slew, FF           324.2 ps on 10  322.3 ps on 3
+setup, sign-off             +9.6 ps         +9.6 ps
+hold, sign-off              +7.1 ps         +7.1 ps
+power, workload             66.353 mW       66.353 mW
+==========================  ==============  ==============
