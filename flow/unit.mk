@@ -54,6 +54,7 @@ export UNIT_CLOCK_SPACING := 60
 export UNIT_CLOCK_DIAMETER := 50
 export UNIT_CLOCK_REACH := 120
 export UNIT_CLOCK_REGISTER_REACH := 25
+export UNIT_CLOCK_RC_LAYER := M4
 export UNIT_PORT_CLOCK_GROUP := 16
 export UNIT_PORT_CLOCK_DIAMETER := 40
 export UNIT_PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
@@ -216,7 +217,7 @@ UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_
   $(UNIT_DISPLACEMENT) threads=$(THREADS)
 
 $(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH) ports=$(UNIT_PORT_CLOCK_GROUP) $(UNIT_PORT_CLOCK_DIAMETER) $(UNIT_PORT_CLOCK_BUFFER)" $(UNIT)/3_place.odb \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH) ports=$(UNIT_PORT_CLOCK_GROUP) $(UNIT_PORT_CLOCK_DIAMETER) $(UNIT_PORT_CLOCK_BUFFER) rc=$(UNIT_CLOCK_RC_LAYER)" $(UNIT)/3_place.odb \
 	  flow/unit/cts.tcl flow/unit/clock_balance.tcl flow/backend/cts.tcl $(UNIT_VIEWS)/bm25_part_slow.latency \
 	  $(UNIT_BACKEND)
 
@@ -225,7 +226,7 @@ $(UNIT)/4_cts.odb: $(UNIT)/4_cts.stamp | $(UNIT)/lib/.unzipped
 	$(OPENROAD_PYTHON) flow/common/db_report.py $@ > $(UNIT)/4_cts.rpt
 
 $(UNIT)/5_1_grt.stamp: $(UNIT)/4_cts.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/4_cts.odb flow/unit/global_route.tcl \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) rc=$(UNIT_CLOCK_RC_LAYER)" $(UNIT)/4_cts.odb flow/unit/global_route.tcl \
 	  flow/backend/global_route.tcl $(UNIT_BACKEND)
 
 $(UNIT)/5_1_grt.odb: $(UNIT)/5_1_grt.stamp | $(UNIT)/lib/.unzipped

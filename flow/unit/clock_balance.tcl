@@ -486,3 +486,82 @@ proc port_clock_leaves {size diameter master_name} {
   puts [format "port leaves: %d gates and %d registers moved to %d buffers of their own, %d idle buffers removed" \
     [llength [dict get $kinds gate]] [llength [dict get $kinds register]] $made $removed]
 }
+
+# Wide register leaves split
+# The tree builder leaves some register leaves 150 to 232 um wide and under
+# 25 um tall, although the cluster diameter is 50 um. Routed on M2 and M3,
+# the far registers of such a leaf arrive up to 150 ps after their
+# neighbours on the next leaf, which broke hold on scan paths. Each leaf
+# whose sinks span more than `diameter` um is split into groups by
+# place, and each group past the first gets a copy of the leaf's buffer on
+# the leaf's input net.
+proc split_wide_leaves {size diameter} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set split 0
+  set made 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        set leaf 0
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set groups [port_groups $sinks $size $diameter]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set source [[clock_pin_of $driver] getNet]
+    set index 0
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach sink $group {
+        lassign [[$sink getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {$index == 0} {
+        # the leaf's own buffer serves the first group
+        foreach sink $sinks {
+          if {[lsearch -exact $group $sink] < 0} {
+            $sink disconnect
+          }
+        }
+        $driver setLocation $x $y
+      } else {
+        set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$index]
+        set branch [odb::dbNet_create $block [$net getName]_split_$index]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $branch
+        foreach sink $group {
+          $sink connect $branch
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr made
+      }
+      incr index
+    }
+    incr split
+  }
+  puts [format "wide leaves: %d split into %d more leaves (at most %d sinks within %.0f um)" $split $made $size $diameter]
+}

@@ -11,7 +11,7 @@ rename global_route route_globally
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     set ::unit_routes_stale 1
-    estimate_with_tool -placement
+    estimate_parasitics -placement
     return
   }
   if {"-end_incremental" in $args} {
@@ -20,11 +20,13 @@ proc global_route {args} {
   route_globally {*}$args
 }
 
+# Clock wires are estimated on the tree stage's layer.
 rename estimate_parasitics estimate_with_tool
 proc estimate_parasitics {args} {
   if {$::unit_routes_stale && "-global_routing" in $args} {
     set args [lreplace $args [lsearch $args -global_routing] [lsearch $args -global_routing] -placement]
   }
+  set_wire_rc -clock -layer $::env(UNIT_CLOCK_RC_LAYER)
   estimate_with_tool {*}$args
 }
 
