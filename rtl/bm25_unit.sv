@@ -231,7 +231,9 @@ module bm25_unit
     .out_data  (half_out[1])
   );
 
-  // column spine registers and returns
+  // Column spine registers and returns. A column loads in the cycle after
+  // its sub-beat copy loads, which covers every issued sub-beat, and it
+  // registers that load flag itself, so its gate enables stay in the column.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     localparam int HALF   = c / 2;
     localparam int REGION = (c < 2) ? REGION_WEST : REGION_EAST;
@@ -242,13 +244,14 @@ module bm25_unit
     assign column_in = {half_out[HALF][HALF_W-1:4*POSTINGS], half_out[HALF][(c%2)*2*POSTINGS +: 2*POSTINGS]};
 
     spine_stage #(
-      .WIDTH (COLUMN_W)
+      .WIDTH      (COLUMN_W),
+      .LOAD_AHEAD (1'b1)
     ) u_spine (
       .clk       (clk),
       .reset     (func_reset[REGION]),
       .scan_en   (scan_en),
       .in_valid  (half_valid[HALF]),
-      .in_load   (half_valid[HALF]),
+      .in_load   (head_valid),
       .in_data   (column_in),
       .out_valid (column_valid[c]),
       .out_data  (column_out)
@@ -550,15 +553,18 @@ module bm25_unit
     assign node_credit[n] = {1'b0, inner_credit[n]};
   end
 
-  // upper nodes: node 4 merges columns 0 and 1, node 5 columns 2 and 3,
-  // and node 6 at the east end merges those two
+  // Upper nodes: node 4 merges columns 0 and 1, node 5 columns 2 and 3,
+  // and node 6 at the east end merges those two. Node 6 keeps the credit
+  // bypass, because its credits return through the root's stage register
+  // and result queue, a loop of four cycles only with the bypass.
   for (genvar n = LEAVES; n < NODES; n++) begin : g_upper_node
     localparam int A      = 2 * (n - LEAVES);
     localparam int B      = A + 1;
     localparam int REGION = (n == 4) ? REGION_WEST : ((n == 5) ? REGION_EAST : REGION_ROOT);
 
     merge_node #(
-      .CREDITS ((n == NODES - 1) ? RESULT_DEPTH : TREE_CREDITS)
+      .CREDITS       ((n == NODES - 1) ? RESULT_DEPTH : TREE_CREDITS),
+      .CREDIT_BYPASS (n == NODES - 1)
     ) u_node (
       .clk        (clk),
       .reset      (func_reset[REGION]),

@@ -7,7 +7,8 @@
 module merge_node
   import bm25_pkg::*;
 #(
-  parameter int CREDITS = TREE_CREDITS
+  parameter int CREDITS       = TREE_CREDITS,
+  parameter bit CREDIT_BYPASS = 1'b0
 ) (
   input  logic               clk,
   input  logic               reset,
@@ -69,8 +70,17 @@ module merge_node
   assign a_better  = {a_score, ~a_key} > {b_score, ~b_key};
   assign take_a    = ~a_end & a_valid & (b_end | (b_valid & a_better));
   assign take_b    = ~b_end & b_valid & (a_end | (a_valid & ~a_better));
-  assign credit_ok = (credits != '0) | (out_credit != '0);
   assign send      = ~drop_q & (take_a | take_b) & credit_ok;
+
+  // Without CREDIT_BYPASS a returned credit counts from the next cycle, so
+  // the credit flag from the parent's queue, which may stand far along the
+  // spine, reaches only the count and not the pops and queue gate enables.
+  // Four credits still cover the four-cycle loop through that queue.
+  if (CREDIT_BYPASS) begin : g_credit_bypass
+    assign credit_ok = (credits != '0) | (out_credit != '0);
+  end else begin : g_credit_count
+    assign credit_ok = credits != '0;
+  end
 
   assign a_pop = drop_q ? a_valid : (take_a & credit_ok);
   assign b_pop = drop_q ? b_valid : (take_b & credit_ok);

@@ -1,6 +1,7 @@
 // Spine register for the sub-beat bus, data gated by its load enable
 module spine_stage #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter bit LOAD_AHEAD = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -12,11 +13,29 @@ module spine_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic load;
   logic data_clk;
+
+  // With LOAD_AHEAD set, in_load comes a cycle early and is registered
+  // here, so the gate enable is a flop beside the gate copies and not a net
+  // along the spine. The keep stops synthesis from merging this flop
+  // between stages that share in_load.
+  if (LOAD_AHEAD) begin : g_load_ahead
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        load <= 1'b0;
+      end else begin
+        load <= in_load;
+      end
+    end
+  end else begin : g_load_now
+    assign load = in_load;
+  end
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (in_load),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
