@@ -365,4 +365,26 @@ d8ddc06    BIST status bits registered at the top; clock    setup misses of the
 421edee    BIST status reduced to three registered bits a   scan stitch stopped on
            partition                                        top chains of 2,010
                                                             flops (limit 2,000)
+f039d4f    column data gate enables from a load flag        setup misses of the
+           registered in each column; merge nodes 0 to 5    routed top's global
+           count a returned credit from the next cycle      route estimate, up to
+                                                            -194.1 ps
 =========  ==============================================  =====================
+
+The last change answers two paths of the routed top's global-route estimate
+at the slow corner. The valid flag of the east sub-beat copy drove the data
+gates of column 3 through six wire buffers (-194.1 ps), and the credit flag
+of the merge queue at the root reached the entry gates of the queues under
+node 4 through that node's pop logic (-140.5 ps). Each column now registers
+the slice's ``head_valid`` itself and loads in the cycle after its sub-beat
+copy loads. That covers every issued sub-beat, and the partitions ignore
+their port data while ``post_valid`` is low. The nodes below the top node
+count a credit in the cycle after it returns, and their four credits still
+cover the four-cycle loop through the parent's queue. The top node keeps the
+bypass because its loop runs through the root's stage register and result
+queue. The outputs of every bench run are the same cycle for cycle as
+before. The change costs four flops and clock power in the column
+registers, which now load whenever the slice holds a beat, as the sub-beat
+copies already do. In the sustained workload they load in 3,761 cycles
+instead of 1,779, and while a command waits for its acknowledgement (a
+window end during the scan) they load in every cycle.
