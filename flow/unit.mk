@@ -61,6 +61,9 @@ export UNIT_PORT_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export UNIT_ECO_HOLD_MARGIN := 12
 export UNIT_HOLD_MARGIN := 20
 export UNIT_SLEW_TARGET := 300
+# margins, in percent of the limits, of the repair at global route
+export UNIT_SLEW_MARGIN := 20
+export UNIT_CAP_MARGIN := 10
 
 # legalization
 # Rows are only in the spine, and a buffer of a south test pin starts up to
@@ -94,6 +97,8 @@ $(UNIT)/%: export LEVEL_CLOCK_SPACING = $(UNIT_CLOCK_SPACING)
 $(UNIT)/%: export LEVEL_HOLD_MARGIN = $(UNIT_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_ECO_HOLD_MARGIN = $(UNIT_ECO_HOLD_MARGIN)
 $(UNIT)/%: export LEVEL_SLEW_TARGET = $(UNIT_SLEW_TARGET)
+$(UNIT)/%: export LEVEL_SLEW_MARGIN = $(UNIT_SLEW_MARGIN)
+$(UNIT)/%: export LEVEL_CAP_MARGIN = $(UNIT_CAP_MARGIN)
 $(UNIT)/%: export LEVEL_ADJUST_LOW = $(UNIT_ADJUST_LOW)
 $(UNIT)/%: export LEVEL_ADJUST_HIGH = $(UNIT_ADJUST_HIGH)
 $(UNIT)/%: export LEVEL_DISPLACEMENT = $(UNIT_DISPLACEMENT)
@@ -214,7 +219,7 @@ UNIT_BACKEND := $(UNIT_COMMON) flow/common/corners.tcl flow/backend/level.tcl $(
   $(foreach corner,slow fast,$(UNIT_VIEWS)/bm25_part_$(corner).lib)
 UNIT_BACKEND_SETTINGS = $(UNIT_SIGNAL_LAYERS) $(UNIT_CLOCK_LAYERS) $(UNIT_CLOCK_ROOT) $(UNIT_CLOCK_BUFFERS) \
   $(UNIT_CLOCK_CLUSTER) $(UNIT_CLOCK_DIAMETER) $(UNIT_CLOCK_SPACING) $(UNIT_HOLD_MARGIN) $(UNIT_ADJUST_LOW) $(UNIT_ADJUST_HIGH) \
-  $(UNIT_DISPLACEMENT) threads=$(THREADS)
+  $(UNIT_DISPLACEMENT) slew_margin=$(UNIT_SLEW_MARGIN) cap_margin=$(UNIT_CAP_MARGIN) threads=$(THREADS)
 
 $(UNIT)/4_cts.stamp: $(UNIT)/3_place.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) reach=$(UNIT_CLOCK_REACH) $(UNIT_CLOCK_REGISTER_REACH) ports=$(UNIT_PORT_CLOCK_GROUP) $(UNIT_PORT_CLOCK_DIAMETER) $(UNIT_PORT_CLOCK_BUFFER) rc=$(UNIT_CLOCK_RC_LAYER)" $(UNIT)/3_place.odb \

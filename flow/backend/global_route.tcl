@@ -18,8 +18,11 @@ report_stage $build/5_1_grt_before_repair.rpt
 report_corners $build/5_1_grt_before_repair.rpt
 
 # repair on global-route parasitics
+# The slew margin leaves room for the routed wire: the partition's routed
+# data pin slew came out up to 2.3 ps over the limit on a 60-load net that
+# repair at this stage had passed with no margin (runs/part_tree.rst).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN)
 global_connect
