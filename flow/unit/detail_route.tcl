@@ -7,8 +7,10 @@ read_db $build/5_1_reroute.odb
 read_guides $build/5_1_reroute.guide
 set_routing_layers -signal $::env(LEVEL_SIGNAL_LAYERS) -clock $::env(LEVEL_CLOCK_LAYERS)
 
+# A marker report every four passes, to read the classes while it runs
 detailed_route \
   -output_drc $build/5_2_route_drc.rpt \
+  -drc_report_iter_step 4 \
   -verbose 1
 
 write_db $build/5_2_route.odb

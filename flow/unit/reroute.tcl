@@ -38,13 +38,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "reroute: $widened south test nets on wide M7"
 
-# Routes and slew repairs in turn
-# The repair in the global-route stage worked on the route before its own
-# buffers, and the long spine and port nets came out over the slew limit
-# once extracted. Each round fills the rows again after the repair. The
-# repair reads placement parasitics, because the global-route ones lapse
-# once the fill is gone (EST-0104), so a second round catches the nets that
-# the routed estimate still shows over.
+# Routes and repairs in turn, on the routed estimate
+# The global-route stage repairs on placement parasitics, which hid most of
+# what the routed estimate shows: -36.9 ps of setup there read -194.1 ps
+# on the first full route here (runs/unit_clock.rst). Each round here routes
+# the whole design without fill, repairs slew, setup and hold on the
+# global-route parasitics inside an incremental route, and legalizes. The
+# incremental route only keeps the estimate of the new nets current; its
+# closing route once stopped on GRT-0229 (runs/rtl_timing.rst), so a stop
+# there is logged and the next full route replaces it.
+remove_fillers
 foreach round {1 2} {
   global_route -guide_file $build/5_1_reroute.guide \
     -congestion_iterations 50 -verbose \
@@ -53,15 +56,24 @@ foreach round {1 2} {
   report_stage $build/5_1_reroute_$round.rpt
   report_corners $build/5_1_reroute_$round.rpt
 
-  remove_fillers
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 10
-  detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
-  filler_placement $asap7_fill_cells
+  global_route -start_incremental
+  repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN)
   global_connect
+  detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
   check_placement -verbose
-  check_supply {VDD VSS}
+  if {[catch {global_route -end_incremental} message]} {
+    puts "reroute: round $round, closing incremental route stopped: $message"
+  }
+  report_stage $build/5_1_reroute_${round}_repaired.rpt
+  report_corners $build/5_1_reroute_${round}_repaired.rpt
 }
+
+filler_placement $asap7_fill_cells
+global_connect
+check_placement -verbose
+check_supply {VDD VSS}
 
 global_route -guide_file $build/5_1_reroute.guide \
   -congestion_iterations 50 -verbose \
