@@ -111,3 +111,13 @@ counts the router's markers after detailed routing.
      - 0
      - 0
      - 194.0 x 141.2 um, 6,888.9 um2 of cells
+   * - :doc:`unit_clock`
+     - ``bm25_unit``
+     - 421edee
+     - detailed route, not finished (machine replaced)
+     - -194.1 (first full route, routed estimate)
+     - not read
+     - -80.7 (same)
+     - none
+     - 255 after pass 54 of 64
+     - 826.0 x 382.9 um
