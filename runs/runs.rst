@@ -121,3 +121,13 @@ counts the router's markers after detailed routing.
      - none
      - 255 after pass 54 of 64
      - 826.0 x 382.9 um
+   * - :doc:`part_margin`
+     - ``bm25_part``
+     - 421edee
+     - GDS and full sign-off
+     - +9.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 194.0 x 141.2 um, 6,889.1 um2 of cells
