@@ -38,37 +38,47 @@ foreach bterm [$block getBTerms] {
 }
 puts "reroute: $widened south test nets on wide M7"
 
-# Routes and repairs in turn, on the routed estimate
+# Repair on the routed estimate
 # The global-route stage repairs on placement parasitics, which hid most of
 # what the routed estimate shows: -36.9 ps of setup there read -194.1 ps
-# on the first full route here (runs/unit_clock.rst). Each round here routes
-# the whole design without fill, repairs slew, setup and hold on the
-# global-route parasitics inside an incremental route, and legalizes. The
-# incremental route only keeps the estimate of the new nets current; its
-# closing route once stopped on GRT-0229 (runs/rtl_timing.rst), so a stop
-# there is logged and the next full route replaces it.
+# on the first full route here (runs/unit_clock.rst). This round routes the
+# whole design without fill and repairs slew, setup and hold on the
+# global-route parasitics inside an incremental route. The incremental
+# route's closing step can stop on congestion (GRT-0116), which is logged,
+# since the full route below replaces it. A second round of the same kind
+# stopped inside repair_timing on GRT-0228 (an edge usage of 65,535), so
+# the second round repairs slew only, on placement parasitics.
 remove_fillers
-foreach round {1 2} {
-  global_route -guide_file $build/5_1_reroute.guide \
-    -congestion_iterations 50 -verbose \
-    -congestion_report_file $build/5_1_reroute_congestion.rpt
-  estimate_parasitics -global_routing
-  report_stage $build/5_1_reroute_$round.rpt
-  report_corners $build/5_1_reroute_$round.rpt
+global_route -guide_file $build/5_1_reroute.guide \
+  -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/5_1_reroute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage $build/5_1_reroute_1.rpt
+report_corners $build/5_1_reroute_1.rpt
 
-  global_route -start_incremental
-  repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
-  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-  repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN)
-  global_connect
-  detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
-  check_placement -verbose
-  if {[catch {global_route -end_incremental} message]} {
-    puts "reroute: round $round, closing incremental route stopped: $message"
-  }
-  report_stage $build/5_1_reroute_${round}_repaired.rpt
-  report_corners $build/5_1_reroute_${round}_repaired.rpt
+global_route -start_incremental
+repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN)
+global_connect
+detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
+check_placement -verbose
+if {[catch {global_route -end_incremental} message]} {
+  puts "reroute: closing incremental route stopped: $message"
 }
+
+# Slew repair after a fresh route
+global_route -guide_file $build/5_1_reroute.guide \
+  -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/5_1_reroute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage $build/5_1_reroute_2.rpt
+report_corners $build/5_1_reroute_2.rpt
+
+estimate_parasitics -placement
+repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
+detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
+check_placement -verbose
 
 filler_placement $asap7_fill_cells
 global_connect
