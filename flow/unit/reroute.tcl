@@ -48,7 +48,21 @@ puts "reroute: $widened south test nets on wide M7"
 # since the full route below replaces it. A second round of the same kind
 # stopped inside repair_timing on GRT-0228 (an edge usage of 65,535), so
 # the second round repairs slew only, on placement parasitics.
+# In the top run the first round stopped there too (GRT-0229). Edge usage
+# of 65,535 is an underflow, so the nets with non-default rules, the clock
+# trunks and the wide test nets, route by the default rule in this round
+# and get their rules back before the next full route.
 remove_fillers
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "reroute: [expr {[llength $rule_nets] / 2}] nets on the default rule for the repair"
+
 global_route -guide_file $build/5_1_reroute.guide \
   -congestion_iterations 50 -verbose \
   -congestion_report_file $build/5_1_reroute_congestion.rpt
@@ -65,6 +79,12 @@ detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
 check_placement -verbose
 if {[catch {global_route -end_incremental} message]} {
   puts "reroute: closing incremental route stopped: $message"
+}
+foreach {name rule} $rule_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
 }
 
 # Slew repair after a fresh route

@@ -11,29 +11,30 @@ all.
 
 ![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
 
-**Status: not signed off.** The partition has been taken again through
-clock tree, routing, extraction and GDS with its SRAM clocks on buffers of
-their own, and through a full `signoff run`: 23 checks pass, and data pin
-slew (342.6 ps against 320 on 9 pins) is open in `signoff/pending`. The top
-was last routed, streamed and signed off (without `drc`, `gatesim` and
-`rtl`) on commit effc5e5, and that run fails on slack, clock slew and port
-skew, electrical slew, IR drop and levels. Since then its RTL, synthesis
-target, power grid and routing stages have changed on that run's reports,
-and the top has been taken only to its clock tree on them. The RTL was
-frozen at commit be7a1a5 and has changed since with the reasons that
-`doc/plan.rst` lists.
+**Status: not signed off.** The machine that held the earlier results was
+replaced, and both levels were built again from committed files. The
+partition's full `signoff run` on the flow of commit 3f2010f passes 27
+checks and stays open only on `electrical`: one 60-load net reaches
+338.3 ps of slew against 320 at the fast corner (29 pins, pending). The
+top's RTL changed again at commit f039d4f for two clock-gate enables, and
+the top was taken on the flow of commit cbfada9 TOPSTAGE. The top was last
+signed off (without `drc`, `gatesim` and `rtl`) on commit effc5e5, and
+that run failed on slack, clock slew and port skew, electrical slew, IR
+drop and levels. The RTL was frozen at commit be7a1a5 and has changed
+since with the reasons that `doc/plan.rst` lists.
 
 ## Targets and results
 
-Figures are from the partition's sign-off run on commit cacd6c4 (RTL
-421edee, `HEAP_DEPTH` 16) and the unit's run on the flow and RTL of commit
-effc5e5, unless the row says otherwise. Timing at both levels is extracted, at SS for setup and at SS, TT
+Figures are from the partition's sign-off run on the flow of commit
+3f2010f (RTL 421edee, `HEAP_DEPTH` 16, runs/part_margin.rst) and the
+unit's sign-off run on the flow and RTL of commit effc5e5, unless the row
+says otherwise. Timing at both levels is extracted, at SS for setup and at SS, TT
 and FF for hold. All are with 5% OCV, 10% on the typical-only SRAM views (so
 SRAM figures are estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +9.6 ps, hold +7.1 ps | sign-off run, runs/part_tree.rst |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +9.2 ps, hold +6.5 ps | sign-off run, runs/part_margin.rst |
 | clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -129.6 ps at 453 endpoints, hold -46.8 ps at FF on 184 | sign-off run, runs/unit_balance.rst |
 | timing in every mode, flat, extracted | no violation | setup -146.5 ps (func, bist), hold -46.8 ps (func, shift, fast) | `scripts/flat_timing.tcl` |
 | SRAM path setup slack, flat extracted | at least 25 ps | 134.9 ps | `scripts/flat_timing.tcl` |
@@ -45,13 +46,14 @@ SRAM figures are estimates) and the specification's uncertainty.
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
 | BIST, clean run | at most 3,000 cycles | 2,570 (RTL 421edee) | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
-| partition utilization | 53% | 53.1% routed | sign-off run, `scripts/check_floorplan.py` |
-| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | `make part-final`, scan shift simulation on the placed partition |
+| partition utilization | 53% | 54.1% routed (miss) | `scripts/check_floorplan.py` on the routed partition |
+| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701, all shift in simulation on the routed netlist | `scripts/scan_shift/scan_shift.py` |
 | scan chains, top | 4 own, 32 brought out | 1,988 to 1,989 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
-| SLVT share | at most 32% | 2.8% partition, 5.8% top (both routed) | floorplan check |
+| SLVT share | at most 32% | 2.7% partition (routed), 5.8% top (routed, effc5e5) | floorplan check |
 | static IR drop, partition | 1.0% | 0.34% with 3 mW on each SRAM | sign-off run |
 | power, partition workload | none set | 66.4 mW | sign-off run |
-| DRC, LVS, `bm25_part` | clean | pass (20,852 markers of the stock classes) | sign-off run |
+| data pin slew, `bm25_part` | 320 ps | 338.3 ps on 29 pins at FF, within at SS | sign-off `electrical` |
+| DRC, LVS, `bm25_part` | clean | pass (21,403 markers of the stock classes) | sign-off run |
 | LVS, routing, `bm25_unit` | clean | pass; 0 router markers; `drc` not run on the top | sign-off run |
 | gate-level runs, equivalence, `bm25_part` | pass | pass | sign-off run |
 | coverage, mutants | 90%, 85% and 70% caught | 99.6% lines, 99.4% branches; 29 of 30 and 19 of 20 caught at the unit, all at the partition | `make function` |
@@ -59,40 +61,34 @@ SRAM figures are estimates) and the specification's uncertainty.
 
 ## What is open
 
-- `bm25_part` ran again from its clock tree with each SRAM clock pin on a
-  buffer of its own and an 18 ps hold margin. Its full sign-off run passes
-  23 checks, slack and clocks among them. Data pin slew misses by up to
-  22.6 ps on 9 pins and is pending, cause not traced (runs/part_tree.rst).
-  The scripted ECO on the routed database stays out of the chain, after two
-  failures in the router (runs/part_route.rst).
-- The routed top (commit effc5e5) missed setup on three groups of RTL
-  paths: the BIST status OR of all 80 fail bits, the clock-gate enables of
-  the slice and sub-beat copies behind the router's issue decision, and
-  the merge queues' pop on every data select. The RTL now registers three
-  status bits a partition, takes those enables from registers and selects
-  queue data from the valid flags, and synthesis maps the top for 350 ps.
-  Synthesis alone went from -177.1 to +129.2 ps (runs/rtl_timing.rst).
-- The top has been taken on these changes only to its clock tree, where
-  setup is -132.5 ps and hold -58.8 ps. The stream inputs now miss because
-  the slice registers' clock spreads from 590 to 827 ps around the mean
-  that the input budget counts from. The balance script moves a leaf's
-  buffer as a whole, and moving gates on leaves one by one made the spread
-  worse. This is the next fix.
-- Global routing of that run stopped on GRT-0229 (an edge usage of 65,535)
-  in the incremental route around the repair. The stage now repairs on
-  placement parasitics without it, which has not run yet.
-- The top's power grid was rebuilt after the 30% IR drop was traced to its
-  joins to the partitions' M6 pins. An analysis of the new floorplan gives
-  1.79% on VDD and 1.47% on VSS, against a limit of 2%. The reroute stage
-  now widens the south test nets on M7 and repairs slew between full
-  routes, for the electrical misses. The clock balance keeps re-hung
-  registers within 25 um, for the clock slew misses. None of this has been
-  routed or signed off yet.
-- `structure` and `crossings` of the top failed for want of configuration
-  entries, which are now in `signoff/bm25_unit.toml` and have not been run
-  again. `levels` fails while the partition's own run fails.
-- Not run on the top yet: `drc`, `gatesim` and `rtl` of the sign-off
-  command, and one whole `signoff run` with every check.
+- `bm25_part` misses data pin slew at the fast corner on the 29 loads of
+  one 60-load net (338.3 ps against 320). Its wire, about 120 um on M2 to
+  M4 with 304 vias, sets the slew, and the global-route estimate does not
+  see it, so the 10% repair margin and the SLVT swap of the driver did not
+  help. The fix is to split such nets by an ECO with routing on the final
+  database, and the scripted ECO stays out of the chain after two failures
+  in the router (runs/part_margin.rst, runs/part_route.rst).
+- The partition's routed utilization is 54.1% against the 53% that the
+  outline was sized for (`scripts/check_floorplan.py`), pending.
+- TOPOPEN
+- The earlier routed top (flow of commit 67d3cd8) stayed at 255 router
+  markers from the fifth pass to at least the 54th, and the machine was
+  replaced before it ended. The marker classes were not read. The
+  detailed route now writes a marker report every four passes.
+- The top has not been signed off since commit effc5e5, which failed on
+  slack, clock slew and port skew, electrical slew, IR drop and levels.
+  Its new power grid (1.79% VDD and 1.47% VSS in an analysis of the
+  floorplan alone), the wide M7 test nets and the `structure` and
+  `crossings` entries of `signoff/bm25_unit.toml` have not been through a
+  sign-off run. `drc`, `gatesim` and `rtl` have never run on the top.
+- `make signoff` has not run as one command. In this build, which started
+  empty, `make part-final` and `make unit-final` rebuilt both levels, and
+  the partition's `signoff run`, scan shift, four-state reset and
+  floorplan checks were run by the commands that the target runs.
+- The column spine registers are now clocked in every cycle after the
+  slice holds a beat (3,761 cycles of the workload run against 1,779).
+  Gating that load flag with the router's wait for an acknowledge would
+  win back part of it and has not been done.
 - The locked planned sizes (`cells` 54,000 for the partition and 30,000 for
   the top) are twice the specification's estimates of 27,000 and 15,000.
   The design is far over the planned 231,000 cells once clock and hold
