@@ -131,3 +131,13 @@ counts the router's markers after detailed routing.
      - 0
      - 0
      - 194.0 x 141.2 um, 6,889.1 um2 of cells
+   * - :doc:`unit_repair`
+     - ``bm25_unit``
+     - f039d4f
+     - global route and reroute; detailed route not finished
+     - -65.4 (final global route, routed estimate)
+     - -1,780.6 (same)
+     - -14.9 (same)
+     - 0
+     - not read
+     - 826.0 x 382.9 um

@@ -17,8 +17,12 @@ partition's full `signoff run` on the flow of commit 3f2010f passes 27
 checks and stays open only on `electrical`: one 60-load net reaches
 338.3 ps of slew against 320 at the fast corner (29 pins, pending). The
 top's RTL changed again at commit f039d4f for two clock-gate enables, and
-the top was taken on the flow of commit cbfada9 TOPSTAGE. The top was last
-signed off (without `drc`, `gatesim` and `rtl`) on commit effc5e5, and
+the top was taken on the flow of commit dae5cdd through global routing and
+one repair round on the routed estimate, to -65.4 ps of setup and -14.9 ps
+of hold on the final global route; its detailed route had not finished
+when this was written. The
+top was last signed off (without `drc`, `gatesim` and `rtl`) on commit
+effc5e5, and
 that run failed on slack, clock slew and port skew, electrical slew, IR
 drop and levels. The RTL was frozen at commit be7a1a5 and has changed
 since with the reasons that `doc/plan.rst` lists.
@@ -70,7 +74,17 @@ SRAM figures are estimates) and the specification's uncertainty.
   in the router (runs/part_margin.rst, runs/part_route.rst).
 - The partition's routed utilization is 54.1% against the 53% that the
   outline was sized for (`scripts/check_floorplan.py`), pending.
-- TOPOPEN
+- The top's latest run (flow of commit dae5cdd, RTL of commit f039d4f)
+  reached the start of detailed routing. One round of repair on the
+  global-route parasitics took setup on a fresh full route from -175.4 to
+  -65.0 ps and hold from -53.8 to -10.3 ps. The worst paths now run from
+  the partitions' BIST fail flags across the die into the root's status
+  word, from the slice into the east sub-beat copy, and from
+  `m_axis_tready` into the root queue. A second repair round, and the
+  first one before the non-default rules were lifted for it, stopped in
+  the router on an edge usage of 65,535. On the final global route's
+  estimate 38 wire-buffer inputs break the slew limit, up to 443.5 ps
+  (runs/unit_repair.rst).
 - The earlier routed top (flow of commit 67d3cd8) stayed at 255 router
   markers from the fifth pass to at least the 54th, and the machine was
   replaced before it ended. The marker classes were not read. The
