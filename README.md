@@ -20,11 +20,9 @@ top's RTL changed again at commit f039d4f for two clock-gate enables, and
 the top was taken on the flow of commit dae5cdd through global routing and
 one repair round on the routed estimate, to -65.4 ps of setup and -14.9 ps
 of hold on the final global route; its detailed route had not finished
-when this was written. The
-top was last signed off (without `drc`, `gatesim` and `rtl`) on commit
-effc5e5, and
-that run failed on slack, clock slew and port skew, electrical slew, IR
-drop and levels. The RTL was frozen at commit be7a1a5 and has changed
+when this was written. The top was last signed off (without `drc`,
+`gatesim` and `rtl`) on commit effc5e5, and that run failed on slack,
+clock slew and port skew, electrical slew, IR drop and levels. The RTL was frozen at commit be7a1a5 and has changed
 since with the reasons that `doc/plan.rst` lists.
 
 ## Targets and results
@@ -61,7 +59,7 @@ SRAM figures are estimates) and the specification's uncertainty.
 | LVS, routing, `bm25_unit` | clean | pass; 0 router markers; `drc` not run on the top | sign-off run |
 | gate-level runs, equivalence, `bm25_part` | pass | pass | sign-off run |
 | coverage, mutants | 90%, 85% and 70% caught | 99.6% lines, 99.4% branches; 29 of 30 and 19 of 20 caught at the unit, all at the partition | `make function` |
-| cells | about 231,000 | about 428,000 (47,834 x 8 + 45,134) | both routed |
+| cells | about 231,000 | about 456,000 (51,323 placed in each partition x 8, 45,134 at the top of commit effc5e5) | partition sign-off run, top routed on effc5e5 |
 
 ## What is open
 
@@ -96,8 +94,8 @@ SRAM figures are estimates) and the specification's uncertainty.
   `crossings` entries of `signoff/bm25_unit.toml` have not been through a
   sign-off run. `drc`, `gatesim` and `rtl` have never run on the top.
 - `make signoff` has not run as one command. In this build, which started
-  empty, `make part-final` and `make unit-final` rebuilt both levels, and
-  the partition's `signoff run`, scan shift, four-state reset and
+  empty, `make part-final` rebuilt the partition and `make unit-final`
+  took the top to detailed routing, and the partition's `signoff run`, scan shift, four-state reset and
   floorplan checks were run by the commands that the target runs.
 - The column spine registers are now clocked in every cycle after the
   slice holds a beat (3,761 cycles of the workload run against 1,779).
