@@ -14,6 +14,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n post_v
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in* mbist_mode mbist_start}]
 set_load 5.0 [all_outputs]
 
+# Fanout is held to 40 loads, so that repair splits wide nets into trees.
+# One 60-load net, spread over 39 x 15 um with about 300 vias, reached
+# 338 ps of slew at the fast corner on the routed partition while its
+# global-route estimate stayed inside the limit (runs/part_margin.rst).
+set_max_fanout 40 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
