@@ -141,3 +141,13 @@ counts the router's markers after detailed routing.
      - 0
      - not read
      - 826.0 x 382.9 um
+   * - :doc:`part_fanout`
+     - ``bm25_part``
+     - 421edee
+     - GDS and full sign-off, SIGNOFF PASS
+     - +7.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 194.0 x 141.2 um, 6,933.4 um2 of cells
