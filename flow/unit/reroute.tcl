@@ -10,33 +10,16 @@ lassign [split $::env(LEVEL_SIGNAL_LAYERS) -] bottom top
 set_global_routing_layer_adjustment M2-M3 $::env(LEVEL_ADJUST_LOW)
 set_global_routing_layer_adjustment M4-$top $::env(LEVEL_ADJUST_HIGH)
 
-# Wide M7 for the south test pins
+# South test pins on M7 at the default width
 # These nets cross a lower partition on M7 between the pin and its buffer
-# in the spine, about 150 um with no row on the way. At the minimum width
-# they broke the 320 ps slew limit by up to 220 ps at the slow corner.
-# 0.16 um is the next width that the layer's width table allows.
-create_ndr -name test_wide -width {M7 0.16} -spacing {M7 0.072}
+# in the spine, about 150 um with no row on the way. A rule of 0.16 um,
+# the next width that the layer's width table allows, kept their slew
+# down, but M7 allows rectangles only (LEF58_RECTONLY), and the wide wires
+# with their vias left 255 Rect Only markers on M7 that the router did not
+# clear from its fifth pass on (runs/unit_views.rst). The nets now route
+# at the default width, and their slew stands in the sign-off's
+# electrical check until the pins move.
 set block [ord::get_db_block]
-set die_bottom [[$block getDieArea] yMin]
-set widened 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
-    continue
-  }
-  set south 0
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box yMin] == $die_bottom} {
-        set south 1
-      }
-    }
-  }
-  if {$south && [$bterm getNet] ne "NULL"} {
-    assign_ndr -ndr test_wide -net [[$bterm getNet] getName]
-    incr widened
-  }
-}
-puts "reroute: $widened south test nets on wide M7"
 
 # Repair on the routed estimate
 # The global-route stage repairs on placement parasitics, which hid most of
@@ -50,7 +33,7 @@ puts "reroute: $widened south test nets on wide M7"
 # the second round repairs slew only, on placement parasitics.
 # In the top run the first round stopped there too (GRT-0229). Edge usage
 # of 65,535 is an underflow, so the nets with non-default rules, the clock
-# trunks and the wide test nets, route by the default rule in this round
+# trunks, route by the default rule in this round
 # and get their rules back before the next full route.
 remove_fillers
 set rule_nets {}
