@@ -46,11 +46,21 @@ proc slew_violators {} {
 }
 
 proc driver_of {pin_name} {
-  set pin [get_pins $pin_name]
-  if {[llength $pin] != 1} {
-    error "no pin $pin_name"
+  # A name without a hierarchy separator is a port of the level, such as
+  # an output whose load is the SDC's.
+  if {[string first / $pin_name] < 0} {
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "no port $pin_name"
+    }
+    set db_net [$bterm getNet]
+  } else {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "no pin $pin_name"
+    }
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   }
-  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
