@@ -301,13 +301,21 @@ signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.
 
-**Routed sizes.** The routed partition holds 6,633 um2 of standard cells
-(47,834 cells, hold and clock buffers included) and 7,022 um2 of macros in a
-core of 189.6 x 136.9 um, 53.1% of it, inside the 194.0 x 141.2 um outline
-of 27,390 um2. Cell area grew 17% from the scan netlist to routing, inside
-the 8 to 24% that the outline allows for, so the outline stands. The top
-keeps its 826.0 x 382.9 um die (316,280 um2), which follows from the
-partition outline, the channels and the spine.
+**Routed sizes.** The partition of runs/part_fanout.rst (routed and
+signed off) holds 6,933.4 um2 of standard cells (51,108 cells, hold and
+clock buffers included) and 7,022.4 um2 of macros in a core of 189.6 x
+136.9 um (25,961 um2) inside the 194.0 x 141.2 um outline of 27,390 um2.
+With its tap cells that is 54.2% of the core, against the 53% that the
+outline is sized for. Cell area grew more from the scan netlist to routing
+than the middle of the 8 to 24% that the outline allowed for, mostly in
+hold buffers. Sized from this routed area, a 53% outline needs a core of
+about 26,550 um2, 2.3% more: 191.8 x 138.4 um in an outline of about
+196.1 x 142.7 um (about 28,000 um2). The built outline has not been moved
+to it yet, because the top's floorplan, its channels and the partition's
+pin plan follow from it; the miss stands as an open item. The top keeps
+its 826.0 x 382.9 um die (316,280 um2), which follows from the partition
+outline, the channels and the spine; with the larger outline it would grow
+by about 8 um in x and 3 um in y.
 
 **Clock tree.** Each level builds its own tree with LVT buffers and its
 wires estimated on M5. The partition's SRAM clock pins are taken off the

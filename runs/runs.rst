@@ -151,3 +151,13 @@ counts the router's markers after detailed routing.
      - 0
      - 0
      - 194.0 x 141.2 um, 6,933.4 um2 of cells
+   * - :doc:`unit_views`
+     - ``bm25_unit``
+     - f039d4f
+     - GDS and full sign-off, laid out on the partition's early views
+     - -54.8 (sign-off)
+     - -1,053 (sign-off, func SS)
+     - -50.0 (sign-off, SS)
+     - 0
+     - 255 (M7 Rect Only)
+     - 826.0 x 382.9 um

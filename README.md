@@ -11,96 +11,126 @@ all.
 
 ![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
 
-**Status: not signed off.** The machine that held the earlier results was
-replaced, and both levels were built again from committed files. The
-partition's full `signoff run` on the flow of commit 3f2010f passes 27
-checks and stays open only on `electrical`: one 60-load net reaches
-338.3 ps of slew against 320 at the fast corner (29 pins, pending). The
-top's RTL changed again at commit f039d4f for two clock-gate enables, and
-the top was taken on the flow of commit dae5cdd through global routing and
-one repair round on the routed estimate, to -65.4 ps of setup and -14.9 ps
-of hold on the final global route; its detailed route had not finished
-when this was written. The top was last signed off (without `drc`,
-`gatesim` and `rtl`) on commit effc5e5, and that run failed on slack,
-clock slew and port skew, electrical slew, IR drop and levels. The RTL was frozen at commit be7a1a5 and has changed
-since with the reasons that `doc/plan.rst` lists.
+![bm25_unit routed with eight bm25_part instances](runs/bm25_unit_route.png)
+
+**Status: the partition is signed off, the top is not.** The machine was
+replaced again, and both levels were built from an empty build. The
+partition `bm25_part`, on the flow of commit 6901961 (fanout held to 40
+loads) and the RTL of commit 421edee, passes its full `signoff run`:
+SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps (runs/part_fanout.rst). The top
+`bm25_unit`, on the RTL of commit f039d4f, the flow of commit 2a73316
+through detailed routing and that of commit 368cef6 for its slew and final
+stages, was placed, routed and streamed with eight instances of
+that partition, and its first full `signoff run` with every check ends
+SIGNOFF FAIL: slack, clocks and electrical are open, and gatesim, rtl,
+macros, routing, drc, lvs and record fail (ir and levels only on rows that
+no longer matched anything, now removed). To fit the day, that top was laid out on
+the partition's early views (from its global route) while the partition
+was being routed. The routed partition clocks its port registers about
+97 ps later than those views said, its LEF reaches 2 um further south,
+and sign-off reads the routed views, so part of the hold misses, the LEF
+difference and the three shorts come from that short cut, which `make
+signoff` does not take (runs/unit_views.rst). The RTL was frozen at
+commit be7a1a5 and has changed since with the reasons that `doc/plan.rst`
+lists.
 
 ## Targets and results
 
 Figures are from the partition's sign-off run on the flow of commit
-3f2010f (RTL 421edee, `HEAP_DEPTH` 16, runs/part_margin.rst) and the
-unit's sign-off run on the flow and RTL of commit effc5e5, unless the row
-says otherwise. Timing at both levels is extracted, at SS for setup and at SS, TT
-and FF for hold. All are with 5% OCV, 10% on the typical-only SRAM views (so
-SRAM figures are estimates) and the specification's uncertainty.
+6901961 (RTL 421edee, `HEAP_DEPTH` 16, runs/part_fanout.rst) and the
+top's sign-off run on the RTL of commit f039d4f and the flows of commits
+2a73316 and 368cef6, laid out on the partition's early views and signed off on its
+routed ones (runs/unit_views.rst), unless the row says otherwise. Timing
+at both levels is extracted, at SS for setup and at SS, TT and FF for
+hold. All are with 5% OCV, 10% on the typical-only SRAM views (so SRAM
+figures are estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +9.2 ps, hold +6.5 ps | sign-off run, runs/part_margin.rst |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -129.6 ps at 453 endpoints, hold -46.8 ps at FF on 184 | sign-off run, runs/unit_balance.rst |
-| timing in every mode, flat, extracted | no violation | setup -146.5 ps (func, bist), hold -46.8 ps (func, shift, fast) | `scripts/flat_timing.tcl` |
-| SRAM path setup slack, flat extracted | at least 25 ps | 134.9 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 30.3% VSS, 28.4% VDD, 544.6 mW; new grid 1.79% VDD and 1.47% VSS in an analysis of the floorplan alone (commit f8ff436) | sign-off `ir`, runs/rtl_timing.rst |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew 198.5 ps on 96 of 7,953 pins; port skew 63.7 ps; latency 661 ps | sign-off run |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +7.5 ps, hold +4.2 ps | sign-off run |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -54.8 ps on 62 endpoints; hold -50.0 ps at SS on 121, -45.0 ps at FF on 530 | sign-off run |
+| timing in every mode, flat, extracted | no violation | setup -153.0 ps (func, slow), -150.6 ps (bist, slow); hold -60.6 ps (func, fast) | `scripts/flat_timing.tcl` on the same databases |
+| SRAM path setup slack, flat extracted | at least 25 ps | 87.5 ps | `scripts/flat_timing.tcl` |
+| static IR drop, top | 2.0% | 1.45% VDD, 1.18% VSS, at 547.0 mW | sign-off `ir` |
+| static IR drop, partition | 1.0% | pass, with 3 mW on each SRAM | sign-off `ir` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew passes; port registers up to 77.3 ps from their mean at SS on 147 of 1,347 | sign-off `clocks` |
 | clock tree, `bm25_part` | slew at most 60 ps at typical | pass | sign-off run |
+| data pin slew | 320 ps | partition passes; top 352.9 ps on one pin | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
 | BIST, clean run | at most 3,000 cycles | 2,570 (RTL 421edee) | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
-| partition utilization | 53% | 54.1% routed (miss) | `scripts/check_floorplan.py` on the routed partition |
-| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701, all shift in simulation on the routed netlist | `scripts/scan_shift/scan_shift.py` |
-| scan chains, top | 4 own, 32 brought out | 1,988 to 1,989 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
-| SLVT share | at most 32% | 2.7% partition (routed), 5.8% top (routed, effc5e5) | floorplan check |
-| static IR drop, partition | 1.0% | 0.34% with 3 mW on each SRAM | sign-off run |
-| power, partition workload | none set | 66.4 mW | sign-off run |
-| data pin slew, `bm25_part` | 320 ps | 338.3 ps on 29 pins at FF, within at SS | sign-off `electrical` |
-| DRC, LVS, `bm25_part` | clean | pass (21,403 markers of the stock classes) | sign-off run |
-| LVS, routing, `bm25_unit` | clean | pass; 0 router markers; `drc` not run on the top | sign-off run |
-| gate-level runs, equivalence, `bm25_part` | pass | pass | sign-off run |
-| coverage, mutants | 90%, 85% and 70% caught | 99.6% lines, 99.4% branches; 29 of 30 and 19 of 20 caught at the unit, all at the partition | `make function` |
-| cells | about 231,000 | about 456,000 (51,323 placed in each partition x 8, 45,134 at the top of commit effc5e5) | partition sign-off run, top routed on effc5e5 |
+| partition utilization | 53% | 54.2% routed (miss) | `scripts/check_floorplan.py` on the routed partition |
+| top outline and channels | as planned | pass, 826.0 x 382.9 um | `scripts/check_floorplan.py` on the routed top |
+| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check |
+| scan chains, top | 4 own, 32 brought out | 1,995 to 1,996 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
+| four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
+| SLVT share | at most 32% | 2.7% partition, 4.1% top (routed) | floorplan check |
+| power, partition workload | none set | 66.2 mW | sign-off run |
+| DRC, LVS, `bm25_part` | clean | pass (21,585 markers of the stock classes set aside by the command) | sign-off run |
+| LVS, `bm25_unit` | clean | 3 shorts of south `scan_out` wires into partitions | sign-off `lvs` |
+| routing, `bm25_unit` | clean | 255 Rect Only markers on M7 | sign-off `routing` |
+| DRC, `bm25_unit` | clean | on 648 of 3,237 windows: 441,792 V8 spacing markers in the grid's M6 to M9 via stacks, 507 M7 and 32 M9 width markers in the grid, 68 M7 markers on the 0.16 um test-net rule, 1 M4 bend | sign-off `drc` |
+| gate-level runs, `bm25_part` | pass | pass | sign-off run |
+| gate-level runs, `bm25_unit` | pass | one random start fails in each netlist (heap credit check during reset) | sign-off `gatesim` |
+| RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`) | sign-off `rtl` |
+| coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
+| cells | about 231,000 | about 458,800 (51,108 in each partition x 8, 49,973 at the top) | routed databases of this build |
 
 ## What is open
 
-- `bm25_part` misses data pin slew at the fast corner on the 29 loads of
-  one 60-load net (338.3 ps against 320). Its wire, about 120 um on M2 to
-  M4 with 304 vias, sets the slew, and the global-route estimate does not
-  see it, so the 10% repair margin and the SLVT swap of the driver did not
-  help. The fix is to split such nets by an ECO with routing on the final
-  database, and the scripted ECO stays out of the chain after two failures
-  in the router (runs/part_margin.rst, runs/part_route.rst).
-- The partition's routed utilization is 54.1% against the 53% that the
-  outline was sized for (`scripts/check_floorplan.py`), pending.
-- The top's latest run (flow of commit dae5cdd, RTL of commit f039d4f)
-  reached the start of detailed routing. One round of repair on the
-  global-route parasitics took setup on a fresh full route from -175.4 to
-  -65.0 ps and hold from -53.8 to -10.3 ps. The worst paths now run from
-  the partitions' BIST fail flags across the die into the root's status
-  word, from the slice into the east sub-beat copy, and from
-  `m_axis_tready` into the root queue. A second repair round, and the
-  first one before the non-default rules were lifted for it, stopped in
-  the router on an edge usage of 65,535. On the final global route's
-  estimate 38 wire-buffer inputs break the slew limit, up to 443.5 ps
-  (runs/unit_repair.rst).
-- The earlier routed top (flow of commit 67d3cd8) stayed at 255 router
-  markers from the fifth pass to at least the 54th, and the machine was
-  replaced before it ended. The marker classes were not read. The
-  detailed route now writes a marker report every four passes.
-- The top has not been signed off since commit effc5e5, which failed on
-  slack, clock slew and port skew, electrical slew, IR drop and levels.
-  Its new power grid (1.79% VDD and 1.47% VSS in an analysis of the
-  floorplan alone), the wide M7 test nets and the `structure` and
-  `crossings` entries of `signoff/bm25_unit.toml` have not been through a
-  sign-off run. `drc`, `gatesim` and `rtl` have never run on the top.
-- `make signoff` has not run as one command. In this build, which started
-  empty, `make part-final` rebuilt the partition and `make unit-final`
-  took the top to detailed routing, and the partition's `signoff run`, scan shift, four-state reset and
-  floorplan checks were run by the commands that the target runs.
-- The column spine registers are now clocked in every cycle after the
-  slice holds a beat (3,761 cycles of the workload run against 1,779).
-  Gating that load flag with the router's wait for an acknowledge would
-  win back part of it and has not been done.
+- The top has not been signed off. Its sign-off run is listed above and
+  in `signoff/pending` row by row. The next top run must be laid out on
+  the routed partition's views, as `make signoff` does: a second top on
+  those views (build `v6`) was in detailed routing when this was written, with 12,055 markers
+  after the first pass and no M7 rule (runs/unit_views.rst).
+- DRC at the top, first run: the grid's M6 to M9 via stacks use a cut
+  pitch of 0.078 um, which breaks V8 spacing (441,792 markers on a fifth
+  of the die); the M8 to M9 joins already use 0.114 um. M9 straps of more
+  than 2 um and M7 shapes wider than 640 nm across break the width
+  rules. The 0.16 um M7 test-net rule adds bends and widths that M7
+  forbids. These need changes to `flow/unit/pdn.tcl`, not yet made.
+- `runs/signoff.csv` has no row for the top; the next full run of the top
+  is to be made with `--record`.
+- Setup at the top: the partitions' BIST fail flags reach the root's
+  status word straight across the die (-54.8 ps at sign-off), and flat
+  timing reads `m_axis_tready` into the root queue at -153.0 ps, which
+  the sign-off run on the partition views does not show as its worst
+  path; that gap has not been read.
+- Hold at the top (-50.0 ps at SS, -45.0 ps at FF) lies at the partition
+  boundaries, where the short cut above puts about 97 ps of skew.
+- Port registers of the root queue spread up to 77.3 ps from their mean
+  (limit 50).
+- Gate-level runs of the top fail from one random start in each netlist
+  on the partition heap's credit check, 4 ns into reset. The check starts
+  once it has seen a reset, and a random start can give a reset pulse
+  before the real reset has passed the reset stages. That reading comes
+  from the time stamp and the reset chain; no trace was read, and the
+  bench has not been changed.
+- The sign-off `rtl` check finds one register group of the top whose next
+  state differs from the RTL, `g_inner_queue[5].u_queue.data_chain`,
+  although the final and synthesised netlists are proved equal. Not yet
+  read.
+- The 85 south test nets cross a lower partition on M7. On their 0.16 um
+  rule they left 255 Rect Only markers (M7 allows rectangles only); at the
+  default width, from commit 2a34f40 on, their slew will show instead.
+  Moving those pins is the fix left open.
+- The top's reroute stage repairs on the routed estimate without an
+  incremental route, since the incremental route stopped it on GRT-0229
+  twice. Setup on the next full route came out at -91.0 ps against -65.0
+  ps with the incremental route in the run before.
+- The partition's routed utilization is 54.2% against the 53% that the
+  outline was sized for. `doc/plan.rst` gives the outline that this
+  routed area calls for (about 196.1 x 142.7 um); the built one has not
+  moved.
+- `make signoff` has not run as one command. This build ran the commands
+  that it runs, except that the top's views came from the partition's
+  global route, and the partition's sign-off was repeated once after its
+  stale pending row was removed.
+- The column spine registers are clocked in every cycle after the slice
+  holds a beat. Gating that load flag with the router's wait for an
+  acknowledge would win back part of the power and has not been done.
 - The locked planned sizes (`cells` 54,000 for the partition and 30,000 for
   the top) are twice the specification's estimates of 27,000 and 15,000.
   The design is far over the planned 231,000 cells once clock and hold
