@@ -1,11 +1,11 @@
 Top on early partition views, routed and signed off, and a second top on the routed partition's views
 =====================================================================================================
 
-Both levels had to be built again from an empty build. To reach a routed
-and signed-off top within one working day, the top was started on views
-of the partition's global-route database (``UNIT_PART_STAGE=5_1_grt``)
-while the partition itself went on to detailed routing
-(:doc:`part_fanout`). This is a short cut that ``make signoff`` does not
+Both levels had to be built again from an empty build. So that the top
+could be routed in the same build time as the partition, the top was
+started on views of the partition's global-route database
+(``UNIT_PART_STAGE=5_1_grt``) while the partition itself went on to
+detailed routing (:doc:`part_fanout`). This is a short cut that ``make signoff`` does not
 take: there the top's views always come from the routed partition. Once
 the partition was routed, a second top (build ``v6``) was started on its
 final views, to see what the short cut costs.

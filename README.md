@@ -23,10 +23,11 @@ through detailed routing and that of commit 368cef6 for its slew and final
 stages, was placed, routed and streamed with eight instances of
 that partition, and its first full `signoff run` with every check ends
 SIGNOFF FAIL: slack, clocks and electrical are open, and gatesim, rtl,
-macros, routing, drc, lvs and record fail (ir and levels only on rows that
-no longer matched anything, now removed). To fit the day, that top was laid out on
-the partition's early views (from its global route) while the partition
-was being routed. The routed partition clocks its port registers about
+macros, routing, drc, lvs and record fail (ir and levels failed only on
+pending rows that no longer matched anything; those rows are removed).
+So that the top could be routed while the partition was still in
+detailed routing, that top was laid out on the partition's early views
+(from its global route). The routed partition clocks its port registers about
 97 ps later than those views said, its LEF reaches 2 um further south,
 and sign-off reads the routed views, so part of the hold misses, the LEF
 difference and the three shorts come from that short cut, which `make
