@@ -176,7 +176,14 @@ Own checks on the same databases: ``scripts/flat_timing.tcl`` reads func
 setup -153.0 ps at the slow corner (``m_axis_tready`` into the root
 queue), bist setup -150.6 ps, hold -60.4 ps slow and -60.6 ps fast, shift
 hold -60.4 and -52.0 ps, and SRAM paths at +87.5 ps (at least 25). The flat run's worst
-setup path is not the sign-off run's worst; that gap was not read.
+setup path, ``m_axis_tready`` into ``u_root/u_queue/g_entry[2].data[45]``,
+reads -43.5 ps in the sign-off run. Both runs take the port delays from
+the register nearest the mean clock arrival (``at_mean_arrival``). In the
+sign-off run the partition is a Liberty cell, so that mean covers the
+top's registers, and the input launches at 575.6 ps; in the flat run it
+covers the partitions' registers too, which arrive late here because of
+the short cut, and the input launches at 692.1 ps. Those 116.5 ps are the
+gap between the two runs on this path.
 ``scripts/scan_shift/scan_shift.py`` shifts all 36 chains on both routed
 netlists (SCAN SHIFT PASS). ``scripts/check_floorplan.sh`` passes the top
 (outline 826.0 x 382.9 um, SLVT 4.1%, chains of 1,995 to 1,996), and

@@ -96,9 +96,12 @@ figures are estimates) and the specification's uncertainty.
   is to be made with `--record`.
 - Setup at the top: the partitions' BIST fail flags reach the root's
   status word straight across the die (-54.8 ps at sign-off), and flat
-  timing reads `m_axis_tready` into the root queue at -153.0 ps, which
-  the sign-off run on the partition views does not show as its worst
-  path; that gap has not been read.
+  timing reads `m_axis_tready` into the root queue at -153.0 ps against
+  -43.5 ps in the sign-off run. The ports' delays count from the register
+  nearest the mean clock arrival: in the sign-off run that mean covers the
+  top's registers (575.6 ps), in the flat run the partitions' registers
+  too (692.1 ps), and those arrive late here because of the short cut
+  above. The 116.5 ps between the two is the gap.
 - Hold at the top (-50.0 ps at SS, -45.0 ps at FF) lies at the partition
   boundaries, where the short cut above puts about 97 ps of skew.
 - Port registers of the root queue spread up to 77.3 ps from their mean
