@@ -18,7 +18,11 @@ endif
 
 # partition views
 # The views come from the routed partition. The CI's early sign-off takes
-# them from the placed one (UNIT_PART_STAGE=3_place) to stay short.
+# them from the placed one (UNIT_PART_STAGE=3_place) to stay short. Views
+# of an unrouted partition are for trials only: those of its global route
+# gave a mean clock arrival at the port registers of 204.1 ps at the slow
+# corner against 301.5 ps routed, and a top balanced to them missed hold
+# at the partition pins (runs/unit_views.rst).
 UNIT_PART_STAGE ?= 6_final
 UNIT_PART_DB := $(BUILD)/bm25_part/$(UNIT_PART_STAGE).odb
 UNIT_CORNERS := slow typical fast
