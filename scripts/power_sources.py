@@ -2,7 +2,8 @@
 #
 # usage: openroad -no_init -no_splash -python -exit scripts/power_sources.py DATABASE [--check]
 # Each rail has bumps at the specification's 50 um pitch in both directions.
-# A feed point sits on every M9 strap of the rail, one pitch apart along it.
+# A feed point sits on every M9 strap of the rail, one pitch apart along it:
+# each bump's pad covers a group of straps, so a bump gives one point a strap.
 # --check only compares the configuration with the database.
 import pathlib
 import sys
@@ -65,7 +66,7 @@ for name in ("VDD", "VSS"):
     lines.append(f"sources.{name} = [\n")
     lines.extend(f"  {point},\n" for point in points)
     lines.append("]\n")
-    print(f"{name}: {len(straps)} straps, {len(points)} bumps")
+    print(f"{name}: {len(straps)} straps, {len(points)} feed points")
 lines.append(END)
 
 text = CONFIG.read_text()
