@@ -78,12 +78,17 @@ module axis_skid #(
   end
 
 `ifndef SYNTHESIS
-  // The checks start once a reset has been seen, because the state
-  // before the first reset is arbitrary.
-  logic checks_on = 1'b0;
+  // The checks start once a reset has been held for six cycles. The state
+  // before it is arbitrary, and from a random start the reset stages ahead
+  // of this module (four at most, in a partition) can pulse the reset
+  // before the real one arrives; a run of six includes the real reset,
+  // whose minimum length is eight cycles.
+  logic       checks_on = 1'b0;
+  logic [2:0] reset_run = '0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_run <= !reset ? 3'd0 : ((reset_run == 3'd6) ? reset_run : reset_run + 3'd1);
+    if (reset && reset_run >= 3'd5) begin
       checks_on <= 1'b1;
     end
   end
