@@ -377,6 +377,11 @@ f039d4f    column data gate enables from a load flag        setup misses of the
            registered in each column; merge nodes 0 to 5    routed top's global
            count a returned credit from the next cycle      route estimate, up to
                                                             -194.1 ps
+c548105    simulation checks start after six cycles of      gate-level sign-off
+           reset, not at the first; no synthesised gate     runs failed on 'result
+           changes (both netlists byte-identical)           credit overflow' at
+                                                            4 ns from a random
+                                                            start
 =========  ==============================================  =====================
 
 The last change answers two paths of the routed top's global-route estimate
