@@ -84,6 +84,11 @@ PART_BACKEND_SETTINGS = $(PART_SIGNAL_LAYERS) $(PART_CLOCK_LAYERS) $(PART_CLOCK_
   slew_margin=$(PART_SLEW_MARGIN) cap_margin=$(PART_CAP_MARGIN) threads=$(THREADS)
 
 $(PART)/%: export PART_BUILD := $(PART)
+# A partition target made as a prerequisite of a top target inherits the
+# top's target variables, and the back-end scripts read LEVEL_VIEWS as the
+# top's partition views; a partition has none, and an empty value reads as
+# none.
+$(PART)/%: export LEVEL_VIEWS =
 $(PART)/%: export LIB_DIR := $(PART)/lib
 $(PART)/%: export THREADS := $(THREADS)
 

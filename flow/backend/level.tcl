@@ -10,7 +10,7 @@ set_thread_count $::env(THREADS)
 proc load_level {database} {
   global asap7_dont_use
   read_corners
-  if {[info exists ::env(LEVEL_VIEWS)]} {
+  if {[info exists ::env(LEVEL_VIEWS)] && $::env(LEVEL_VIEWS) ne ""} {
     foreach corner {slow fast} {
       read_liberty -corner $corner $::env(LEVEL_VIEWS)/bm25_part_$corner.lib
     }
