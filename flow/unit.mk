@@ -249,12 +249,17 @@ $(UNIT)/5_1_reroute.stamp: $(UNIT)/5_1_grt.odb FORCE
 $(UNIT)/5_1_reroute.odb: $(UNIT)/5_1_reroute.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_1_reroute.log flow/unit/reroute.tcl
 
+# Detailed routing of the top is the longest stage and runs alone on the
+# machine, so it has a thread count of its own, pinned like THREADS: the
+# router's result repeats only at the same count.
+UNIT_ROUTE_THREADS ?= 14
+
 $(UNIT)/5_2_route.stamp: $(UNIT)/5_1_reroute.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_1_reroute.odb \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "$(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" $(UNIT)/5_1_reroute.odb \
 	  flow/unit/detail_route.tcl flow/common/asap7.tcl
 
 $(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/unit/detail_route.tcl
+	THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/unit/detail_route.tcl
 
 # timing ECO on the routed database
 # Not yet in the chain to the final stage: its first run on the partition
