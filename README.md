@@ -168,9 +168,13 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make model-test` | reference model self-test and cycle model |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model (`--check` compares) |
 | `scripts/xcheck_reset.sh` | four-state reset simulation in Icarus |
+| `$PYTHON_EXE scripts/gds_picture.py GDS PNG --layers M4,M5,M6` | a routed layout picture for `runs/`, metal layers of the GDS drawn with the KLayout module |
 
 `build/` holds every result and is rebuilt by `make` from committed files.
-A stage reruns when the content of its inputs changes.
+A stage reruns when the content of its inputs changes. Every stage runs at
+`THREADS` (8) threads except the top's detailed routing, which runs at
+`UNIT_ROUTE_THREADS` (14); both counts are part of the stages' stamps,
+since the tools repeat their results only at the same count.
 
 ## Documents
 
