@@ -161,3 +161,13 @@ counts the router's markers after detailed routing.
      - 0
      - 255 (M7 Rect Only)
      - 826.0 x 382.9 um
+   * - :doc:`unit_final`
+     - both levels
+     - c548105
+     - GDS and full sign-off at both levels from an empty build; partition SIGNOFF PASS
+     - -56.9 (top sign-off, SS)
+     - -3,474 (top sign-off, func SS)
+     - -18.6 (top sign-off, FF)
+     - 0
+     - 1 (M4 spacing, top); 0 (partition)
+     - 826.0 x 382.9 um
