@@ -13,50 +13,45 @@ all.
 
 ![bm25_unit routed with eight bm25_part instances](runs/bm25_unit_route.png)
 
-**Status: the partition is signed off, the top is not.** The machine was
-replaced again, and both levels were built from an empty build. The
-partition `bm25_part`, on the flow of commit 6901961 (fanout held to 40
-loads) and the RTL of commit 421edee, passes its full `signoff run`:
-SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps (runs/part_fanout.rst). The top
-`bm25_unit`, on the RTL of commit f039d4f, the flow of commit 2a73316
-through detailed routing and that of commit 368cef6 for its slew and final
-stages, was placed, routed and streamed with eight instances of
-that partition, and its first full `signoff run` with every check ends
-SIGNOFF FAIL: slack, clocks and electrical are open, and gatesim, rtl,
-macros, routing, drc, lvs and record fail (ir and levels failed only on
-pending rows that no longer matched anything; those rows are removed).
-So that the top could be routed while the partition was still in
-detailed routing, that top was laid out on the partition's early views
-(from its global route). The routed partition clocks its port registers about
-97 ps later than those views said, its LEF reaches 2 um further south,
-and sign-off reads the routed views, so part of the hold misses, the LEF
-difference and the three shorts come from that short cut, which `make
-signoff` does not take (runs/unit_views.rst). The RTL was frozen at
-commit be7a1a5 and has changed since with the reasons that `doc/plan.rst`
-lists.
+**Status: the partition is signed off, the top is not.** Both levels were
+built again from an empty build with `make unit-final` on the RTL of
+commit c548105 and the flow of commit 3d3e9e1, the top laid out on the
+routed partition's views as `make signoff` does, and both `signoff run`s
+were made with every check and `--record` (runs/unit_final.rst). The
+partition `bm25_part` passes again with the same figures: SIGNOFF PASS,
+setup +7.5 ps, hold +4.2 ps. The top `bm25_unit`, with eight instances of
+that partition and its second power grid (commit 371ce77), ends SIGNOFF
+FAIL: rtl, routing, slack, clocks and electrical are open on their pending
+rows, and gatesim, macros, drc, lvs and record failed only on pending rows
+of the first top sign-off under which nothing failed any more. Those rows
+are removed; the command has not been run again on the shorter list.
+The grid, gate-level, macro view and LVS misses of the first top
+sign-off (runs/unit_views.rst) are gone; setup (-56.9 ps on 190
+endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
+`scan_in` nets, one router marker and the `rtl` register group remain
+open. The RTL was frozen at commit be7a1a5 and has changed since with the
+reasons that `doc/plan.rst` lists.
 
 ## Targets and results
 
-Figures are from the partition's sign-off run on the flow of commit
-6901961 (RTL 421edee, `HEAP_DEPTH` 16, runs/part_fanout.rst) and the
-top's sign-off run on the RTL of commit f039d4f and the flows of commits
-2a73316 and 368cef6, laid out on the partition's early views and signed off on its
-routed ones (runs/unit_views.rst), unless the row says otherwise. Timing
-at both levels is extracted, at SS for setup and at SS, TT and FF for
-hold. All are with 5% OCV, 10% on the typical-only SRAM views (so SRAM
-figures are estimates) and the specification's uncertainty.
+Figures are from the sign-off runs of this build (runs/unit_final.rst):
+RTL of commit c548105, flow of commit 3d3e9e1, `HEAP_DEPTH` 16, both
+levels from an empty build, unless the row says otherwise. Timing at both
+levels is extracted, at SS for setup and at SS, TT and FF for hold. All
+are with 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
+estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +7.5 ps, hold +4.2 ps | sign-off run |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -54.8 ps on 62 endpoints; hold -50.0 ps at SS on 121, -45.0 ps at FF on 530 | sign-off run |
-| timing in every mode, flat, extracted | no violation | setup -153.0 ps (func, slow), -150.6 ps (bist, slow); hold -60.6 ps (func, fast) | `scripts/flat_timing.tcl` on the same databases |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -56.9 ps on 190 of 19,685 endpoints (`m_axis_tready` into the root queue); hold -18.6 ps at FF on 39 (leaf queue 1 credit into `u_part1/res_ready`) | sign-off run |
+| timing in every mode, flat, extracted | no violation | setup -83.6 ps (func, slow), -82.3 ps (bist, slow); hold -33.5 ps (fast, every mode) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 87.5 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 1.45% VDD, 1.18% VSS, at 547.0 mW | sign-off `ir` |
+| static IR drop, top | 2.0% | 1.81% VSS (12.7 mV at `u_part6`), 1.12% VDD, at 548.5 mW | sign-off `ir` |
 | static IR drop, partition | 1.0% | pass, with 3 mW on each SRAM | sign-off `ir` |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew passes; port registers up to 77.3 ps from their mean at SS on 147 of 1,347 | sign-off `clocks` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew passes; port registers up to 67.3 ps from their mean at SS on 747 of 1,347 | sign-off `clocks` |
 | clock tree, `bm25_part` | slew at most 60 ps at typical | pass | sign-off run |
-| data pin slew | 320 ps | partition passes; top 352.9 ps on one pin | sign-off `electrical` |
+| data pin slew | 320 ps | partition passes; top 42 pins over at SS, up to 695.3 ps on the south `scan_in` nets | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
@@ -67,71 +62,64 @@ figures are estimates) and the specification's uncertainty.
 | scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check |
 | scan chains, top | 4 own, 32 brought out | 1,995 to 1,996 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
 | four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
-| SLVT share | at most 32% | 2.7% partition, 4.1% top (routed) | floorplan check |
+| SLVT share | at most 32% | 2.7% partition, 3.9% top (routed) | floorplan check |
 | power, partition workload | none set | 66.2 mW | sign-off run |
 | DRC, LVS, `bm25_part` | clean | pass (21,585 markers of the stock classes set aside by the command) | sign-off run |
-| LVS, `bm25_unit` | clean | 3 shorts of south `scan_out` wires into partitions | sign-off `lvs` |
-| routing, `bm25_unit` | clean | 255 Rect Only markers on M7 | sign-off `routing` |
-| DRC, `bm25_unit` | clean | on 648 of 3,237 windows: 441,792 V8 spacing markers in the grid's M6 to M9 via stacks, 507 M7 and 32 M9 width markers in the grid, 68 M7 markers on the 0.16 um test-net rule, 1 M4 bend | sign-off `drc` |
+| LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
+| routing, `bm25_unit` | clean | 1 M4 spacing marker in the spine | sign-off `routing` |
+| DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (255,747 in the 17 stock classes set aside by the command) | sign-off `drc` |
 | gate-level runs, `bm25_part` | pass | pass | sign-off run |
-| gate-level runs, `bm25_unit` | pass | one random start fails in each netlist (heap credit check during reset) | sign-off `gatesim` |
-| RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`) | sign-off `rtl` |
+| gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
+| RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`), read in runs/unit_final.rst | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 458,800 (51,108 in each partition x 8, 49,973 at the top) | routed databases of this build |
+| cells | about 231,000 | about 462,200 (51,108 in each partition x 8, 53,349 at the top) | routed databases of this build |
 
 ## What is open
 
-- The top has not been signed off. Its sign-off run is listed above and
-  in `signoff/pending` row by row. The next top run must be laid out on
-  the routed partition's views, as `make signoff` does: a second top on
-  those views (build `v6`) was in detailed routing when this was written, with 12,055 markers
-  after the first pass and no M7 rule (runs/unit_views.rst).
-- DRC at the top, first run: the grid's M6 to M9 via stacks use a cut
-  pitch of 0.078 um, which breaks V8 spacing (441,792 markers on a fifth
-  of the die); the M8 to M9 joins already use 0.114 um. M9 straps of more
-  than 2 um and M7 shapes wider than 640 nm across break the width
-  rules. The 0.16 um M7 test-net rule adds bends and widths that M7
-  forbids. These need changes to `flow/unit/pdn.tcl`, not yet made.
-- `runs/signoff.csv` has no row for the top; the next full run of the top
-  is to be made with `--record`.
-- Setup at the top: the partitions' BIST fail flags reach the root's
-  status word straight across the die (-54.8 ps at sign-off), and flat
-  timing reads `m_axis_tready` into the root queue at -153.0 ps against
-  -43.5 ps in the sign-off run. The ports' delays count from the register
-  nearest the mean clock arrival: in the sign-off run that mean covers the
-  top's registers (575.6 ps), in the flat run the partitions' registers
-  too (692.1 ps), and those arrive late here because of the short cut
-  above. The 116.5 ps between the two is the gap.
-- Hold at the top (-50.0 ps at SS, -45.0 ps at FF) lies at the partition
-  boundaries, where the short cut above puts about 97 ps of skew.
-- Port registers of the root queue spread up to 77.3 ps from their mean
-  (limit 50).
-- Gate-level runs of the top fail from one random start in each netlist
-  on the partition heap's credit check, 4 ns into reset. The check starts
-  once it has seen a reset, and a random start can give a reset pulse
-  before the real reset has passed the reset stages. That reading comes
-  from the time stamp and the reset chain; no trace was read, and the
-  bench has not been changed.
+- The top has not been signed off. Its sign-off run of this build is
+  listed above and in `signoff/pending` row by row (runs/unit_final.rst).
+- Setup at the top: `m_axis_tready` into the root queue misses by up to
+  56.9 ps (190 endpoints). The root queue's entry clocks arrive about
+  60 ps before the register that the port delays count from, and the
+  path carries eight hold buffers (about 250 ps) that the flow's hold
+  repair put there. Why the flow needed them on a path with a 500 ps
+  input delay has not been read.
+- Port clock skew at the top: 747 of 1,347 port registers lie more than
+  50 ps from their mean at SS, up to 67.3 ps. The tree stage balances them
+  on placement parasitics (ports at 752.5 ps against a target of 754.5 ps
+  after four passes); the routed tree spreads them again.
+- Hold at the top: -18.6 ps at FF on 39 endpoints, from the leaf queues'
+  credit registers into the partitions' `res_ready`. The ECO stage on the
+  routed database (`flow/backend/eco.tcl`) is not in the chain to the final
+  stage, since its first run on the partition left over 600,000 router
+  markers (runs/part_route.rst).
+- Slew at the top: the south `scan_in` ports sit on the die's south edge
+  on M7 and drive about 150 um of M7 over a lower partition to their first
+  buffer in the spine, up to 695.3 ps against 320 (42 pins at SS). A
+  buffer at each port in the 10 um south margin, or pins that do not face
+  a partition, would cut that; neither has been done.
+- One M4 spacing marker stands after detailed routing, between the
+  spine net `net4648` and an obstruction at (258.26, 193.40) um, from the
+  router's fifth pass to its thirtieth.
 - The sign-off `rtl` check finds one register group of the top whose next
   state differs from the RTL, `g_inner_queue[5].u_queue.data_chain`,
-  although the final and synthesised netlists are proved equal. Not yet
-  read.
-- The 85 south test nets cross a lower partition on M7. On their 0.16 um
-  rule they left 255 Rect Only markers (M7 allows rectangles only); at the
-  default width, from commit 2a34f40 on, their slew will show instead.
-  Moving those pins is the fix left open.
-- The top's reroute stage repairs on the routed estimate without an
-  incremental route, since the incremental route stopped it on GRT-0229
-  twice. Setup on the next full route came out at -91.0 ps against -65.0
-  ps with the incremental route in the run before.
+  although the final and synthesised netlists are proved equal. The
+  reading so far (runs/unit_final.rst): the check's flattened RTL turns
+  key bit 1 of that queue, a constant, into a constant, where the
+  netlist's queue module keeps the register. Why only this group is
+  reported is not known, and the RTL has not been changed for it.
+- The sign-off `drc` ran its deck on 648 of the die's 3,237 windows, as
+  the command draws them; the others have not been checked.
+- The static IR drop of the top is 1.81% on VSS against a limit of 2%,
+  up from 1.18% on the first grid; VSS has 80 straps and 640 feed points,
+  VDD 85 and 680.
 - The partition's routed utilization is 54.2% against the 53% that the
   outline was sized for. `doc/plan.rst` gives the outline that this
   routed area calls for (about 196.1 x 142.7 um); the built one has not
   moved.
 - `make signoff` has not run as one command. This build ran the commands
-  that it runs, except that the top's views came from the partition's
-  global route, and the partition's sign-off was repeated once after its
-  stale pending row was removed.
+  that it runs by hand, the top's sign-off and the project's own checks
+  side by side, since in one command they run one after the other.
 - The column spine registers are clocked in every cycle after the slice
   holds a beat. Gating that load flag with the router's wait for an
   acknowledge would win back part of the power and has not been done.
