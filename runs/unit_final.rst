@@ -227,8 +227,12 @@ exceptions, sdc, mutants and goals passed. The command's verdict::
 
    SIGNOFF FAIL bm25_unit (not signed off): 20 passed; failed: gatesim, macros, drc, lvs, record; open: rtl, routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-The command has not been run again with the shorter pending list, so
-SIGNOFF OPEN on it is expected but not shown.
+A run of ``gatesim``, ``macros`` and ``lvs`` alone (``--only``, out of
+``build/signoff/unit_recheck``) then passed all three without their rows.
+``record`` errs in such a run (``the checks that ran gave no figure``),
+and ``drc`` takes 52 minutes, so neither was run again: a whole run on
+the shorter pending list, which should end SIGNOFF OPEN, has not been
+made.
 
 Readings, as far as they go:
 

@@ -11,7 +11,7 @@ all.
 
 ![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
 
-![bm25_unit routed with eight bm25_part instances](runs/bm25_unit_route.png)
+![bm25_unit routed with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_route.png)
 
 **Status: the partition is signed off, the top is not.** Both levels were
 built again from an empty build with `make unit-final` on the RTL of
@@ -24,7 +24,9 @@ that partition and its second power grid (commit 371ce77), ends SIGNOFF
 FAIL: rtl, routing, slack, clocks and electrical are open on their pending
 rows, and gatesim, macros, drc, lvs and record failed only on pending rows
 of the first top sign-off under which nothing failed any more. Those rows
-are removed; the command has not been run again on the shorter list.
+are removed. A run of gatesim, macros and lvs alone (`--only`) passes
+them without those rows; drc and record, which needs a whole run, have not
+been run again.
 The grid, gate-level, macro view and LVS misses of the first top
 sign-off (runs/unit_views.rst) are gone; setup (-56.9 ps on 190
 endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
