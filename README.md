@@ -66,7 +66,7 @@ estimates) and the specification's uncertainty.
 | four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
 | SLVT share | at most 32% | 2.7% partition, 3.9% top (routed) | floorplan check |
 | power, partition workload | none set | 66.2 mW | sign-off run |
-| DRC, LVS, `bm25_part` | clean | pass (21,585 markers of the stock classes set aside by the command) | sign-off run |
+| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,585 markers of the stock classes set aside by the command | sign-off run |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
 | routing, `bm25_unit` | clean | 1 M4 spacing marker in the spine | sign-off `routing` |
 | DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (255,747 in the 17 stock classes set aside by the command) | sign-off `drc` |
