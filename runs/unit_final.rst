@@ -100,8 +100,8 @@ This build
 
 Both levels were built from an empty build with ``make unit-final``
 (8 threads), which makes the partition first and the top's views from the
-routed partition, one corner a session. Two Makefile faults showed on the
-way and were fixed before the partition's tree stage ran:
+routed partition, one corner a session. One Makefile fault showed on the
+way, and one Makefile change was made during the run:
 
 - Made as a prerequisite of a top target, the partition's stages inherited
   the top's ``LEVEL_VIEWS`` and its tree stage stopped on the top's missing
@@ -109,7 +109,8 @@ way and were fixed before the partition's tree stage ran:
   ``make part-final`` of its own.
 - The top's detailed routing now has a pinned thread count of its own,
   14, as it runs alone on the machine (commit 3d3e9e1). The other stages
-  stay at 8.
+  stay at 8. The make run was stopped as its detailed routing started at
+  8 threads and started again, so the stage ran once, at 14.
 
 Partition
 ~~~~~~~~~
