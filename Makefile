@@ -46,22 +46,36 @@ test: model-test function early floorplan-check
 
 # full sign-off: both levels to GDS, the sign-off command, then our own checks
 # Every step runs even when an earlier one fails, and the target fails at the
-# end if any did. Results are listed in build/signoff/summary.txt.
+# end if any did. Results are listed in build/signoff/summary.txt. The two
+# sign-off runs and the own checks run side by side: the top's run takes
+# THREADS, the partition's SIGNOFF_PART_THREADS, and the own checks, one
+# after another, SIGNOFF_OWN_THREADS. SIGNOFF_ARGS passes options such as
+# --record to both sign-off runs.
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_STEP = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
+SIGNOFF_PART_THREADS ?= 4
+SIGNOFF_OWN_THREADS ?= 4
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-part signoff-unit signoff-own
 signoff:
 	$(MAKE) part-final
 	$(MAKE) unit-final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_SUMMARY)
-	$(call SIGNOFF_STEP,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(THREADS) --out $(BUILD)/signoff/bm25_part)
-	$(call SIGNOFF_STEP,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) --out $(BUILD)/signoff/bm25_unit)
-	$(call SIGNOFF_STEP,flat_timing,THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl)
-	$(call SIGNOFF_STEP,scan_shift,scripts/scan_shift/scan_shift.py $(BUILD)/bm25_part/6_final.odb $(BUILD)/bm25_unit/6_final.odb --out $(BUILD)/scansim --threads 4)
+	$(MAKE) -j 3 signoff-part signoff-unit signoff-own
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-part:
+	$(call SIGNOFF_STEP,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(SIGNOFF_PART_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_part)
+
+signoff-unit:
+	$(call SIGNOFF_STEP,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_unit)
+
+signoff-own:
+	$(call SIGNOFF_STEP,flat_timing,THREADS=$(SIGNOFF_OWN_THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl)
+	$(call SIGNOFF_STEP,scan_shift,scripts/scan_shift/scan_shift.py $(BUILD)/bm25_part/6_final.odb $(BUILD)/bm25_unit/6_final.odb --out $(BUILD)/scansim --threads $(SIGNOFF_OWN_THREADS))
 	$(call SIGNOFF_STEP,xcheck_reset,scripts/xcheck_reset.sh)
 	$(call SIGNOFF_STEP,floorplan_part,scripts/check_floorplan.sh bm25_part $(BUILD)/bm25_part/6_final.odb)
 	$(call SIGNOFF_STEP,floorplan_unit,scripts/check_floorplan.sh bm25_unit $(BUILD)/bm25_unit/6_final.odb)
 	$(call SIGNOFF_STEP,power_sources,$(OPENROAD_PYTHON) scripts/power_sources.py $(BUILD)/bm25_unit/6_final.odb --check)
-	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
