@@ -126,7 +126,7 @@ unit-place: $(UNIT)/3_place.odb
 unit-cts: $(UNIT)/4_cts.odb
 unit-grt: $(UNIT)/5_1_grt.odb
 unit-route: $(UNIT)/5_2_route.odb
-unit-eco: $(UNIT)/5_3_eco.odb
+unit-eco: $(UNIT)/5_4_eco.odb
 unit-final: $(UNIT)/6_final.gds
 
 # Liberty, unzipped from the platform
@@ -266,16 +266,6 @@ $(UNIT)/5_2_route.stamp: $(UNIT)/5_1_reroute.odb FORCE
 $(UNIT)/5_2_route.odb: $(UNIT)/5_2_route.stamp
 	THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_2_route.log flow/unit/detail_route.tcl
 
-# timing ECO on the routed database
-# Not yet in the chain to the final stage: its first run on the partition
-# left over 600,000 router markers (runs/part_route.rst).
-$(UNIT)/5_3_eco.stamp: $(UNIT)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS)" $(UNIT)/5_2_route.odb \
-	  flow/backend/eco.tcl $(UNIT_BACKEND)
-
-$(UNIT)/5_3_eco.odb: $(UNIT)/5_3_eco.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_eco.log flow/backend/eco.tcl
-
 # slew repair by threshold-voltage swap on the routed database
 $(UNIT)/5_3_slew.stamp: $(UNIT)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "slew $(UNIT_SLEW_TARGET)" $(UNIT)/5_2_route.odb \
@@ -285,13 +275,23 @@ $(UNIT)/5_3_slew.odb: $(UNIT)/5_3_slew.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew.log flow/backend/slew_swap.tcl
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew_apply.log flow/backend/slew_apply.tcl
 
+# timing ECO on the routed and swapped database: hold buffers off failing
+# setup paths, sizing, hold buffers, and incremental routing of the changed
+# nets. It routes alone on the machine, at the routing stage's thread count.
+$(UNIT)/5_4_eco.stamp: $(UNIT)/5_3_slew.odb FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
+	  $(UNIT)/5_3_slew.odb flow/unit/eco.tcl $(UNIT_BACKEND)
+
+$(UNIT)/5_4_eco.odb: $(UNIT)/5_4_eco.stamp | $(UNIT)/lib/.unzipped
+	THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_4_eco.log flow/unit/eco.tcl
+
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds flow/unit/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/backend/final.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/unit/final.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $(UNIT)/6_final.odb > $(UNIT)/6_final.rpt
 	$(UNIT_TIME) flow/common/stream_gds.sh bm25_unit $(UNIT)/6_final.def $@.tmp.gds $(UNIT)/stream \
 	  $(UNIT_VIEWS)/bm25_part.lef -- $(BUILD)/bm25_part/6_final.gds > $(UNIT)/6_stream.log 2>&1
