@@ -36,11 +36,6 @@ export UNIT_CORE_MARGIN := 1.08
 export UNIT_TRACK_USE := 0.6
 export UNIT_CONTROL_WIRES := 40
 
-# port strips: rows of port buffers in the south margin, under the south
-# test pins and reaching this far (um) beyond them
-export UNIT_PORT_STRIP_ROWS := 12
-export UNIT_PORT_STRIP_REACH := 6.0
-
 # regions
 export UNIT_REGION_DENSITY := 0.3
 export UNIT_REGION_MIN_LENGTH := 10.0
@@ -75,8 +70,8 @@ export UNIT_SLEW_MARGIN := 20
 export UNIT_CAP_MARGIN := 10
 
 # legalization
-# Rows are only in the spine and the south port strips, and a repair buffer
-# on a south test net can start up to 130 um from either.
+# Rows are only in the spine, and a buffer of a south test pin starts up to
+# 130 um below it.
 UNIT_DISPLACEMENT := -max_displacement {80 150}
 
 # routing
@@ -168,8 +163,8 @@ $(UNIT)/2_1_outline.odb: $(UNIT)/2_1_outline.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/2_1_outline.log flow/unit/floorplan.tcl
 
 $(UNIT)/2_2_blocks.stamp: $(UNIT)/2_1_outline.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "strips $(UNIT_PORT_STRIP_ROWS) $(UNIT_PORT_STRIP_REACH)" \
-	  $(UNIT)/2_1_outline.odb $(UNIT)/floorplan.toml flow/unit/blocks.py flow/common/floorplan.toml
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/2_1_outline.odb $(UNIT)/floorplan.toml flow/unit/blocks.py \
+	  flow/common/floorplan.toml
 
 $(UNIT)/2_2_blocks.odb: $(UNIT)/2_2_blocks.stamp
 	$(UNIT_TIME) $(OPENROAD_PYTHON) -log $(UNIT)/2_2_blocks.log flow/unit/blocks.py

@@ -98,61 +98,15 @@ for number in range(1, 8):
     layer = db_tech.findLayer(f"M{number}")
     odb.dbObstruction.create(block, layer, keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())
 
-# Rows in the spine, and port strips in the south margin
+# Rows only in the spine
 # With rows everywhere, repair and hold buffers filled the 10 um channels
 # and the margins, where the partitions' pins and blockages leave almost no
-# tracks, and global routing overflowed there (runs/unit_route.rst). So rows
-# stay only in the spine, and in short strips of the south margin under the
-# test pins, which pins.py places under each column's partition test pins
-# and in the middle channel. With rows only in the spine, each south test
-# port drove about 150 um of M7 to its first buffer there, up to 695 ps of
-# slew at SS (runs/unit_final.rst); the strips hold the port buffers at the
-# die's edge. The strips stand under the lower partitions' south edges,
-# where the partitions have no pins.
-strip_rows = int(os.environ["UNIT_PORT_STRIP_ROWS"])
-strip_reach = to_dbu(float(os.environ["UNIT_PORT_STRIP_REACH"]))
-strip_low = core.yMin() + row_height
-strip_high = strip_low + strip_rows * row_height
-if strip_high > lower[0].yMin() - row_height:
-    sys.exit("blocks: the port strips do not fit in the south margin")
-spans = []
-for column in range(columns):
-    test_pins = [iterm.getBBox() for iterm in parts[column].getITerms()
-                 if iterm.getSigType() == "SIGNAL" and re.match(r"(scan|mbist)_", iterm.getMTerm().getName())]
-    if not test_pins:
-        sys.exit(f"blocks: u_part{column} has no test pins")
-    spans.append([min(box.xMin() for box in test_pins) - strip_reach,
-                  max(box.xMax() for box in test_pins) + strip_reach])
-spans.append([lower[columns // 2 - 1].xMax() - strip_reach, lower[columns // 2].xMin() + strip_reach])
-merged = []
-for low, high in sorted(spans):
-    if merged and low <= merged[-1][1]:
-        merged[-1][1] = max(merged[-1][1], high)
-    else:
-        merged.append([low, high])
-
-strips = 0
+# tracks, and global routing overflowed there (runs/unit_route.rst). The
+# buffers of the south test pins and clk are legalized into the spine too.
 for row in list(block.getRows()):
     box = row.getBBox()
-    if box.yMin() >= lower[0].yMax() and box.yMax() <= upper[0].yMin():
-        continue
-    site = row.getSite()
-    origin_x, origin_y = row.getOrigin()
-    spacing = row.getSpacing()
-    name, orient = row.getName(), row.getOrient()
-    odb.dbRow.destroy(row)
-    if box.yMin() < strip_low or box.yMax() > strip_high:
-        continue
-    for index, (low, high) in enumerate(merged):
-        first = max(0, -(-(low - origin_x) // spacing))
-        last = min((box.xMax() - origin_x) // spacing, (high - origin_x) // spacing)
-        if last - first < 10:
-            sys.exit("blocks: a port strip is under ten sites wide")
-        odb.dbRow.create(block, f"{name}_port{index}", site, origin_x + first * spacing, origin_y,
-                         orient, "HORIZONTAL", last - first, spacing)
-        strips += 1
-print(f"blocks: {strips} port strip rows, "
-      + ", ".join(f"{microns(low):.1f} to {microns(high):.1f}" for low, high in merged) + " um")
+    if box.yMin() < lower[0].yMax() or box.yMax() > upper[0].yMin():
+        odb.dbRow.destroy(row)
 
 for row in list(block.getRows()):
     box = row.getBBox()

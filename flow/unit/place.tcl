@@ -38,56 +38,6 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # The partition views give their pins no slew limit, so the kit's 320 ps
 # is set on the whole design, or long nets into the partitions stay unbuffered.
 buffer_ports
-
-# The buffers of the south test ports are fenced into the port strips, the
-# rows in the south margin. Other cells stay out of them: a repair buffer
-# legalized there drove up to 300 um across a partition to the spine.
-set strip_rows {}
-foreach row [$block getRows] {
-  if {[string match *_port* [$row getName]]} {
-    lappend strip_rows $row
-  }
-}
-if {[llength $strip_rows] == 0} {
-  error "no port strip rows"
-}
-set fence [odb::dbRegion_create $block port_strips]
-$fence setRegionType EXCLUSIVE
-foreach row $strip_rows {
-  set box [$row getBBox]
-  odb::dbBox_create $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-set fence_group [odb::dbGroup_create $fence port_strips]
-set fenced 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] eq "clk" || $net eq "NULL"} {
-    continue
-  }
-  set south 0
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box yMin] == [[$block getDieArea] yMin]} {
-        set south 1
-      }
-    }
-  }
-  if {!$south} {
-    continue
-  }
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend buffers [$iterm getInst]
-    }
-  }
-  if {[llength $buffers] != 1} {
-    error "south port [$bterm getName] has [llength $buffers] port buffers"
-  }
-  $fence_group addInst [lindex $buffers 0]
-  incr fenced
-}
-puts "port strips: $fenced port buffers fenced in [llength $strip_rows] rows"
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
 repair_design
