@@ -271,8 +271,11 @@ $(UNIT)/5_3_slew.odb: $(UNIT)/5_3_slew.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew_apply.log flow/backend/slew_apply.tcl
 
 # timing ECO on the routed and swapped database: hold buffers off failing
-# setup paths, sizing, hold buffers, and incremental routing of the changed
-# nets. It routes alone on the machine, at the routing stage's thread count.
+# setup paths, sizing, hold buffers, and detailed routing afresh. It runs
+# alone on the machine, at the routing stage's thread count. Not in the chain
+# to the final stage: its first run took setup from 190 failing endpoints to
+# 58 but turned hold at SS and TT into misses and left 11 ports without a
+# buffer, in sign-off (runs/unit_eco.rst).
 $(UNIT)/5_4_eco.stamp: $(UNIT)/5_3_slew.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
 	  $(UNIT)/5_3_slew.odb flow/unit/eco.tcl $(UNIT_BACKEND)
@@ -281,12 +284,12 @@ $(UNIT)/5_4_eco.odb: $(UNIT)/5_4_eco.stamp | $(UNIT)/lib/.unzipped
 	THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_4_eco.log flow/unit/eco.tcl
 
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds flow/unit/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/unit/final.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/backend/final.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $(UNIT)/6_final.odb > $(UNIT)/6_final.rpt
 	$(UNIT_TIME) flow/common/stream_gds.sh bm25_unit $(UNIT)/6_final.def $@.tmp.gds $(UNIT)/stream \
 	  $(UNIT_VIEWS)/bm25_part.lef -- $(BUILD)/bm25_part/6_final.gds > $(UNIT)/6_stream.log 2>&1

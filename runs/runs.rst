@@ -171,3 +171,23 @@ counts the router's markers after detailed routing.
      - 0
      - 1 (M4 spacing, top); 0 (partition)
      - 826.0 x 382.9 um
+   * - :doc:`unit_strips`
+     - ``bm25_unit``
+     - c548105
+     - global route (trial: port strips in the south margin; stopped before detailed routing)
+     - -91.5 (last global route)
+     - -12,395.0
+     - -67.7
+     - 0
+     - not routed
+     - 826.0 x 382.9 um
+   * - :doc:`unit_eco`
+     - ``bm25_unit``
+     - c548105
+     - timing ECO on the routed top of :doc:`unit_final`, routed afresh, GDS and full top sign-off (not kept in the flow)
+     - -61.8 (top sign-off, SS)
+     - -1,620 (top sign-off, func SS)
+     - -24.4 (top sign-off, shift SS)
+     - 0
+     - 1 (M4 spacing)
+     - 826.0 x 382.9 um

@@ -84,10 +84,15 @@ proc hold_room {in_pin out_pin scene} {
 }
 # remove_buffers refused these buffers (RSZ-0097) in a trial on the routed
 # top, so a buffer is taken out by hand: its loads move to its input net.
+# A buffer on a port's own net stays: in the first run of this stage,
+# taking those out left 11 input ports meeting logic with no buffer between,
+# which sign-off's electrical check fails (runs/unit_eco.rst). This guard
+# was added after that run and has not run yet.
 proc remove_hold_buffer {inst} {
   set out_net [[$inst findITerm Y] getNet]
   set in_net [[$inst findITerm A] getNet]
-  if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+  if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]] > 0
+      || [llength [$in_net getBTerms]] > 0} {
     return 0
   }
   set loads {}

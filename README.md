@@ -26,13 +26,25 @@ rows, and gatesim, macros, drc, lvs and record failed only on pending rows
 of the first top sign-off under which nothing failed any more. Those rows
 are removed. A run of gatesim, macros and lvs alone (`--only`) passes
 them without those rows; drc and record, which needs a whole run, have not
-been run again.
+been run again on this top.
 The grid, gate-level, macro view and LVS misses of the first top
 sign-off (runs/unit_views.rst) are gone; setup (-56.9 ps on 190
 endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
 `scan_in` nets, one router marker and the `rtl` register group remain
 open. The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
+
+Two changes for the top's misses were run after that build and are not
+in the flow: port buffer strips in the south margin for the slew misses
+(runs/unit_strips.rst: stopped at global route, where the clock tree had
+come out with hold missed on 1,112 endpoints), and a timing ECO stage on
+the routed top (runs/unit_eco.rst: `make unit-eco`). With the ECO in the
+chain, `make signoff` ran as one command, the two sign-off runs and the
+own checks side by side: the partition passed again, and the top's hold
+at `u_part1/res_ready` came to +13.9 ps and setup to -61.8 ps on 58
+endpoints (from -56.9 ps on 190), but hold on other port paths turned to
+misses at SS and TT and 11 input ports lost their only buffer, so the final stage reads the slew
+stage's database again and the figures below stand.
 
 ## Targets and results
 
@@ -91,15 +103,25 @@ estimates) and the specification's uncertainty.
   on placement parasitics (ports at 752.5 ps against a target of 754.5 ps
   after four passes); the routed tree spreads them again.
 - Hold at the top: -18.6 ps at FF on 39 endpoints, from the leaf queues'
-  credit registers into the partitions' `res_ready`. The ECO stage on the
-  routed database (`flow/backend/eco.tcl`) is not in the chain to the final
-  stage, since its first run on the partition left over 600,000 router
-  markers (runs/part_route.rst).
+  credit registers into the partitions' `res_ready`. The top's ECO stage
+  (`flow/unit/eco.tcl`, `make unit-eco`) fixed these (+13.9 ps) but judges
+  hold on the flow's constraints, and sign-off then found hold misses on
+  other port paths at SS, TT and FF and 11 input ports without a buffer
+  (runs/unit_eco.rst). It is not in the chain to the final stage. Its
+  guard that keeps a port's own buffer was added after that run and has
+  not run. The partition's ECO script (`flow/backend/eco.tcl`) is not in
+  its chain either: routing on the old wires left over 600,000 router
+  markers (runs/part_route.rst), as the top's first trial did (835,442
+  halfway through the first pass), which is why the top's stage routes
+  afresh.
 - Slew at the top: the south `scan_in` ports sit on the die's south edge
   on M7 and drive about 150 um of M7 over a lower partition to their first
-  buffer in the spine, up to 695.3 ps against 320 (42 pins at SS). A
-  buffer at each port in the 10 um south margin, or pins that do not face
-  a partition, would cut that; neither has been done.
+  buffer in the spine, up to 695.3 ps against 320 (42 pins at SS). Rows
+  for the port buffers in the south margin were tried and taken out again
+  (runs/unit_strips.rst): repair left those buffers at `BUFx2` (452.7 ps at
+  the spine's end at global route), and the run's clock tree missed hold
+  on 1,112 endpoints at global route against none in the build above.
+  Sizing the port buffers by script is the next step and has not run.
 - One M4 spacing marker stands after detailed routing, between the
   spine net `net4648` and an obstruction at (258.26, 193.40) um, from the
   router's fifth pass to its thirtieth.
@@ -119,9 +141,11 @@ estimates) and the specification's uncertainty.
   outline was sized for. `doc/plan.rst` gives the outline that this
   routed area calls for (about 196.1 x 142.7 um); the built one has not
   moved.
-- `make signoff` has not run as one command. This build ran the commands
-  that it runs by hand, the top's sign-off and the project's own checks
-  side by side, since in one command they run one after the other.
+- `make signoff` has run as one command once, with the ECO in the chain
+  (runs/unit_eco.rst); on the flow as it stands, whose top is that of
+  runs/unit_final.rst, it has not. It now runs the two sign-off runs and
+  the own checks side by side (`SIGNOFF_PART_THREADS`, `THREADS`,
+  `SIGNOFF_OWN_THREADS`). It has not been run from an empty build.
 - The column spine registers are clocked in every cycle after the slice
   holds a beat. Gating that load flag with the router's wait for an
   acknowledge would win back part of the power and has not been done.
@@ -153,7 +177,8 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make test` | the CI test: reference model, sign-off of lock, design, bench, mutants and coverage at both levels, the partition through placement, early sign-off of both levels, floorplan and scan checks |
 | `make part-final` | partition: synthesis, floorplan, scan, power grid, placement, clock tree, routing, extraction, GDS |
 | `make unit-final` | top: partition views from the routed partition, then the same stages with eight partition instances |
-| `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks (flat timing, scan shift, four-state reset, floorplan, bump array) |
+| `make unit-eco` | top: timing ECO on the routed top and detailed routing afresh (not in the chain to the final stage) |
+| `make signoff` | both levels to GDS, then `signoff run` at both levels and the project's own checks (flat timing, scan shift, four-state reset, floorplan, bump array) side by side; `SIGNOFF_ARGS=--record` records the figures |
 | `make scan-shift` | scan shift simulation through the placed partition's chains |
 | `make model-test` | reference model self-test and cycle model |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the reference model (`--check` compares) |
@@ -162,8 +187,8 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 `build/` holds every result and is rebuilt by `make` from committed files.
 A stage reruns when the content of its inputs changes. Every stage runs at
-`THREADS` (8) threads except the top's detailed routing, which runs at
-`UNIT_ROUTE_THREADS` (14); both counts are part of the stages' stamps,
+`THREADS` (8) threads except the top's detailed routing and ECO, which run
+at `UNIT_ROUTE_THREADS` (14); both counts are part of the stages' stamps,
 since the tools repeat their results only at the same count.
 
 ## Documents
