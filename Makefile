@@ -46,14 +46,16 @@ test: model-test function early floorplan-check
 
 # full sign-off: both levels to GDS, the sign-off command, then our own checks
 # Every step runs even when an earlier one fails, and the target fails at the
-# end if any did. Results are listed in build/signoff/summary.txt. The two
-# sign-off runs and the own checks run side by side: the top's run takes
-# THREADS, the partition's SIGNOFF_PART_THREADS, and the own checks, one
-# after another, SIGNOFF_OWN_THREADS. SIGNOFF_ARGS passes options such as
-# --record to both sign-off runs.
+# end if any did. Results are listed in build/signoff/summary.txt. The own
+# checks, one after another at SIGNOFF_OWN_THREADS, run beside the sign-off
+# runs. The top's run starts once the partition's has ended, since its levels
+# check reads the partition's result on the same GDS, and each partition
+# copy counts in the top's power with that run's figure: started side by
+# side, the top failed levels and its power read 18.6 mW for 548.5
+# (runs/unit_eco.rst). SIGNOFF_ARGS passes options such as --record to both.
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_STEP = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
-SIGNOFF_PART_THREADS ?= 4
+SIGNOFF_PART_THREADS ?= 8
 SIGNOFF_OWN_THREADS ?= 4
 SIGNOFF_ARGS ?=
 
@@ -69,7 +71,7 @@ signoff:
 signoff-part:
 	$(call SIGNOFF_STEP,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(SIGNOFF_PART_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_part)
 
-signoff-unit:
+signoff-unit: signoff-part
 	$(call SIGNOFF_STEP,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_unit)
 
 signoff-own:
