@@ -55,6 +55,11 @@ test: model-test function early floorplan-check
 # (runs/unit_eco.rst). SIGNOFF_ARGS passes options such as --record to both.
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_STEP = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
+# A sign-off run ends 0 on SIGNOFF OPEN too, so its verdict line decides:
+# only SIGNOFF PASS is a pass.
+SIGNOFF_RUN = { $(2) > $(BUILD)/signoff/$(1).log 2>&1; \
+  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff/$(1).log | tail -1 | cut -d' ' -f2); \
+  echo "$${verdict:-FAIL} $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
 SIGNOFF_PART_THREADS ?= 8
 SIGNOFF_OWN_THREADS ?= 4
 SIGNOFF_ARGS ?=
@@ -66,13 +71,13 @@ signoff:
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_SUMMARY)
 	$(MAKE) -j 3 signoff-part signoff-unit signoff-own
-	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	! grep -v '^PASS' $(SIGNOFF_SUMMARY)
 
 signoff-part:
-	$(call SIGNOFF_STEP,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(SIGNOFF_PART_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_part)
+	$(call SIGNOFF_RUN,bm25_part.signoff,signoff run signoff/bm25_part.toml -j $(SIGNOFF_PART_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_part)
 
 signoff-unit: signoff-part
-	$(call SIGNOFF_STEP,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_unit)
+	$(call SIGNOFF_RUN,bm25_unit.signoff,signoff run signoff/bm25_unit.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/bm25_unit)
 
 signoff-own:
 	$(call SIGNOFF_STEP,flat_timing,THREADS=$(SIGNOFF_OWN_THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl)

@@ -97,7 +97,15 @@ chain: the partition was up to date, the top's final stage and GDS were
 made from ``5_4_eco.odb``, and the partition run (``-j 4``), the top run
 (``-j 8``) and the own checks ran side by side. The partition passed
 again with the same figures (SIGNOFF PASS, runs/signoff.csv unchanged).
-Against the top's sign-off in :doc:`unit_final`:
+The top's run ended SIGNOFF FAIL: 23 passed; open: rtl, routing, slack,
+clocks, electrical; failed: ``levels`` ("no run of its own has judged this
+GDS"). Started beside the partition's run, the top's found no partition
+result yet, and its power counted no partition copy: 18.6 mW against
+548.5 mW. ``make signoff`` now starts the top's run after the partition's
+(commit bccf553). The figures it wrote to runs/signoff.csv were not kept.
+``drc`` passed on the 648 windows that the command draws (3,565 s;
+255,970 markers in the 17 stock classes set aside), on the freshly routed
+top. Against the top's sign-off in :doc:`unit_final`:
 
 ==============  ====================================  ====================================
 check           before the ECO (unit_final)           after the ECO
@@ -117,6 +125,13 @@ routing         1 M4 marker                           the same marker
 ir, power,      pass                                  pass
 lvs, gatesim
 ==============  ====================================  ====================================
+
+The own checks of the same ``make signoff`` on the ECO top: flat timing
+setup -87.2 ps (func, slow) and -88.7 ps (bist, slow), hold -14.8 ps
+(shift, slow; ``m_axis_tready`` into ``valid[0]``) and -2.5 to -2.9 ps at
+the fast corner, SRAM paths +87.5 ps; scan shift, four-state reset, the
+top's floorplan and the bump array pass; the partition's floorplan misses
+its utilization as before.
 
 The hold miss at ``u_part1/res_ready`` is fixed (+13.9 ps at FF; the other
 seven partitions' ``res_ready`` at +24.2 ps and more); the other port paths lost

@@ -280,5 +280,28 @@ Own checks on the same databases:
 - ``scripts/xcheck_reset.sh``: passes on the RTL.
 
 These were run by hand, side by side with the top's sign-off, with the
-same commands that ``make signoff`` runs one after the other; ``make
-signoff`` itself has not been run as one command.
+same commands that ``make signoff`` ran one after the other then.
+
+make signoff as one command
+---------------------------
+
+In a later session, with the ECO of :doc:`unit_eco` out of the chain
+again, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (commit bccf553)
+ran on these databases as one command: the partition was up to date, the
+top's final stage was made again from the slew stage (netlist byte for
+byte the same, the same final report: -98.2 ps, -16,093.7 ps, -18.6 ps),
+the partition's sign-off ran, then the top's, with the own checks beside
+them. Results:
+
+- ``bm25_part``: SIGNOFF PASS, the same figures (runs/signoff.csv
+  unchanged).
+- ``bm25_unit``: SIGNOFF OPEN, 24 passed; open: rtl, routing, slack,
+  clocks, electrical, each on its pending row with the figures above;
+  ``levels`` passed (the partition's run had ended first); ``drc`` passed
+  on the same 648 windows (3,333 s, 255,747 stock markers set aside);
+  ``record`` wrote the same 17 figures (runs/signoff.csv unchanged). The
+  step summary read "PASS" for this run, since the command ends 0 on OPEN;
+  the summary now takes the verdict line.
+- Own checks: the same figures as above (flat timing FAIL on setup and
+  hold, scan shift, four-state reset, top floorplan and bump array PASS,
+  partition floorplan FAIL on utilization).

@@ -16,17 +16,15 @@ all.
 **Status: the partition is signed off, the top is not.** Both levels were
 built again from an empty build with `make unit-final` on the RTL of
 commit c548105 and the flow of commit 3d3e9e1, the top laid out on the
-routed partition's views as `make signoff` does, and both `signoff run`s
-were made with every check and `--record` (runs/unit_final.rst). The
-partition `bm25_part` passes again with the same figures: SIGNOFF PASS,
-setup +7.5 ps, hold +4.2 ps. The top `bm25_unit`, with eight instances of
-that partition and its second power grid (commit 371ce77), ends SIGNOFF
-FAIL: rtl, routing, slack, clocks and electrical are open on their pending
-rows, and gatesim, macros, drc, lvs and record failed only on pending rows
-of the first top sign-off under which nothing failed any more. Those rows
-are removed. A run of gatesim, macros and lvs alone (`--only`) passes
-them without those rows; drc and record, which needs a whole run, have not
-been run again on this top.
+routed partition's views (runs/unit_final.rst). On those databases
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran as one command
+(commit bccf553; the flow as it stands makes the same top, netlist byte
+for byte): the partition `bm25_part` passes again with the same figures,
+SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps; the top `bm25_unit`, with
+eight instances of that partition and its second power grid (commit
+371ce77), ends **SIGNOFF OPEN**: 24 checks pass, and rtl, routing, slack,
+clocks and electrical are open on their pending rows. `runs/signoff.csv`
+was written again with the same figures.
 The grid, gate-level, macro view and LVS misses of the first top
 sign-off (runs/unit_views.rst) are gone; setup (-56.9 ps on 190
 endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
@@ -34,17 +32,19 @@ endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
 open. The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
 
-Two changes for the top's misses were run after that build and are not
-in the flow: port buffer strips in the south margin for the slew misses
-(runs/unit_strips.rst: stopped at global route, where the clock tree had
-come out with hold missed on 1,112 endpoints), and a timing ECO stage on
-the routed top (runs/unit_eco.rst: `make unit-eco`). With the ECO in the
-chain, `make signoff` ran as one command, the two sign-off runs and the
-own checks side by side: the partition passed again, and the top's hold
-at `u_part1/res_ready` came to +13.9 ps and setup to -61.8 ps on 58
+Two changes for the top's misses were tried and are not in the flow:
+port buffer strips in the south margin for the slew misses, a rerun of
+the top from its floorplan (runs/unit_strips.rst: stopped at global
+route, where the clock tree had come out with hold missed on 1,112
+endpoints), and a timing ECO stage on this build's routed top
+(runs/unit_eco.rst, `make unit-eco`). With the ECO in the chain, `make
+signoff` ran once before (its top run then started beside the
+partition's and failed `levels`; the runs are now ordered): the top's
+hold at `u_part1/res_ready` came to +13.9 ps and setup to -61.8 ps on 58
 endpoints (from -56.9 ps on 190), but hold on other port paths turned to
-misses at SS and TT and 11 input ports lost their only buffer, so the final stage reads the slew
-stage's database again and the figures below stand.
+misses at SS and TT and 11 input ports lost their only buffer, so the
+final stage reads the slew stage's database again and the figures below
+stand.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ estimates) and the specification's uncertainty.
 | DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,585 markers of the stock classes set aside by the command | sign-off run |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
 | routing, `bm25_unit` | clean | 1 M4 spacing marker in the spine | sign-off `routing` |
-| DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (255,747 in the 17 stock classes set aside by the command) | sign-off `drc` |
+| DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (255,747 in the 17 stock classes set aside by the command) | sign-off `drc`, `make signoff` run |
 | gate-level runs, `bm25_part` | pass | pass | sign-off run |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`), read in runs/unit_final.rst | sign-off `rtl` |
@@ -141,11 +141,11 @@ estimates) and the specification's uncertainty.
   outline was sized for. `doc/plan.rst` gives the outline that this
   routed area calls for (about 196.1 x 142.7 um); the built one has not
   moved.
-- `make signoff` has run as one command once, with the ECO in the chain
-  (runs/unit_eco.rst); on the flow as it stands, whose top is that of
-  runs/unit_final.rst, it has not. It now runs the two sign-off runs and
-  the own checks side by side (`SIGNOFF_PART_THREADS`, `THREADS`,
-  `SIGNOFF_OWN_THREADS`). It has not been run from an empty build.
+- `make signoff` has run as one command on built databases (about 80
+  minutes: the partition's run, then the top's, with the own checks
+  beside them), not from an empty build. Its summary now takes each
+  sign-off run's verdict line, since the command ends 0 on SIGNOFF OPEN
+  too; that change came after the run and was tried only on saved logs.
 - The column spine registers are clocked in every cycle after the slice
   holds a beat. Gating that load flag with the router's wait for an
   acknowledge would win back part of the power and has not been done.
