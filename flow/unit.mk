@@ -270,26 +270,36 @@ $(UNIT)/5_3_slew.odb: $(UNIT)/5_3_slew.stamp | $(UNIT)/lib/.unzipped
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew.log flow/backend/slew_swap.tcl
 	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_3_slew_apply.log flow/backend/slew_apply.tcl
 
-# timing ECO on the routed and swapped database: hold buffers off failing
-# setup paths, sizing, hold buffers, and detailed routing afresh. It runs
-# alone on the machine, at the routing stage's thread count. Not in the chain
-# to the final stage: its first run took setup from 190 failing endpoints to
-# 58 but turned hold at SS and TT into misses and left 11 ports without a
-# buffer, in sign-off (runs/unit_eco.rst).
+# timing ECO on the routed and swapped database
+# Timing tables from one session a mode and corner, side by side on the
+# slew stage's extraction, then the plan, then the edits and detailed
+# routing afresh, alone on the machine at the routing stage's thread count.
+UNIT_ECO_TABLES := func:SS func:TT func:FF shift:FF
+UNIT_ECO_SESSION = LIB_DIR=$(UNIT)/lib LEVEL_VIEWS=$(UNIT_VIEWS) THREADS=3 ECO_MODE=$(word 1,$(subst :, ,$(1))) \
+  ECO_CORNER=$(word 2,$(subst :, ,$(1))) ECO_DB=$(UNIT)/5_3_slew.odb ECO_SPEF=$(UNIT)/5_3_slew.spef \
+  ECO_TABLE=$(UNIT)/eco/$(subst :,_,$(1)).tsv $(OPENROAD) -log $(UNIT)/eco/$(subst :,_,$(1)).log flow/unit/eco_measure.tcl
+
 $(UNIT)/5_4_eco.stamp: $(UNIT)/5_3_slew.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(UNIT_ECO_HOLD_MARGIN) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
-	  $(UNIT)/5_3_slew.odb flow/unit/eco.tcl $(UNIT_BACKEND)
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco $(UNIT_ECO_TABLES) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
+	  $(UNIT)/5_3_slew.odb $(UNIT)/5_3_slew.spef flow/unit/eco.tcl flow/unit/eco_measure.tcl flow/unit/eco_plan.py \
+	  constraints/bm25_unit_func.sdc constraints/bm25_unit_shift.sdc $(UNIT_PART_VIEWS) $(UNIT_BACKEND)
 
 $(UNIT)/5_4_eco.odb: $(UNIT)/5_4_eco.stamp | $(UNIT)/lib/.unzipped
-	THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_4_eco.log flow/unit/eco.tcl
+	rm -rf $(UNIT)/eco
+	mkdir -p $(UNIT)/eco
+	$(foreach table,$(UNIT_ECO_TABLES),($(call UNIT_ECO_SESSION,$(table))) & ) wait
+	python3 flow/unit/eco_plan.py $(foreach table,$(UNIT_ECO_TABLES),--table $(table):$(UNIT)/eco/$(subst :,_,$(table)).tsv) \
+	  --out $(UNIT)/eco/plan.tcl > $(UNIT)/eco/plan.txt
+	cat $(UNIT)/eco/plan.txt
+	ECO_PLAN=$(UNIT)/eco/plan.tcl THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_4_eco.log flow/unit/eco.tcl
 
 # final database, netlist, extraction and GDS with eight routed partitions
-$(UNIT)/6_final.stamp: $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_3_slew.odb $(BUILD)/bm25_part/6_final.gds flow/backend/final.tcl \
+$(UNIT)/6_final.stamp: $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds FORCE
+	@$(STAMP) $@ $(OPENROAD_VERSION) $(UNIT)/5_4_eco.odb $(BUILD)/bm25_part/6_final.gds flow/unit/final.tcl \
 	  flow/common/stream_gds.sh $(UNIT_BACKEND)
 
 $(UNIT)/6_final.gds: $(UNIT)/6_final.stamp | $(UNIT)/lib/.unzipped
-	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/backend/final.tcl
+	$(UNIT_TIME) $(OPENROAD) -log $(UNIT)/6_final.log flow/unit/final.tcl
 	$(OPENROAD_PYTHON) flow/common/db_report.py $(UNIT)/6_final.odb > $(UNIT)/6_final.rpt
 	$(UNIT_TIME) flow/common/stream_gds.sh bm25_unit $(UNIT)/6_final.def $@.tmp.gds $(UNIT)/stream \
 	  $(UNIT_VIEWS)/bm25_part.lef -- $(BUILD)/bm25_part/6_final.gds > $(UNIT)/6_stream.log 2>&1

@@ -1,99 +1,97 @@
-# Timing ECO on the routed top, on extracted parasitics
-# 1. Hold buffers come off the setup-failing paths where hold at both
-#    corners keeps its margin without them.
-# 2. Setup repair by sizing and Vt swap only.
-# 3. Hold repair with buffers.
-# Cells that the ECO does not touch are locked while the new and resized
-# ones are legalized. Global routing then routes the changed nets again.
-# Detailed routing starts afresh on all the guides: on the routed top of
-# runs/unit_final.rst, the router given the old wires and every net's guide
-# stood at 835,442 markers halfway through its first pass (as on the
-# partition in runs/part_route.rst), so every signal wire is taken off first.
+# Timing and slew ECO on the routed top, from the plan of flow/unit/eco_plan.py
+# 1. Clock delay stages ahead of the clock gates and registers at ports that
+#    the tree clocks early, so that port registers sit near the mean arrival.
+# 2. Hold buffers off failing setup paths where hold keeps its margin
+#    without them.
+# 3. Hold buffers at the endpoints that the plan finds short, at any corner
+#    of any mode it read.
+# 4. Wider spacing on M7 for the south-edge port nets, which cross a lower
+#    partition.
+# Cells that the ECO does not add are locked while the new ones are
+# legalized. Detailed routing then starts afresh on all the guides: on the
+# routed top, the router given the old wires and every net's guide stood at
+# 835,442 markers halfway through its first pass (runs/unit_eco.rst).
 source flow/backend/level.tcl
 load_level $build/5_3_slew.odb
 set block [ord::get_db_block]
-set margin $::env(LEVEL_ECO_HOLD_MARGIN)
 
-proc extract_all {name} {
-  global asap7_dir build
-  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
+# plan
+set clock_requests {}
+set removals {}
+set hold_requests {}
+proc clock_stages {pin count} {
+  lappend ::clock_requests $pin $count
 }
-define_process_corner -ext_model_index 0 X
-extract_all 5_4_eco_before
-report_stage $build/5_4_eco_before.rpt
-report_corners $build/5_4_eco_before.rpt
-
-# each net's pins and their places, and each cell's master and place
-proc net_shapes {} {
-  set shapes [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
+proc remove_buffer {name} {
+  lappend ::removals $name
 }
-proc cell_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
+proc hold_buffers {pin count} {
+  lappend ::hold_requests $pin $count
 }
+source $::env(ECO_PLAN)
+puts "ECO: [expr {[llength $clock_requests] / 2}] clock pins to delay, [llength $removals] hold buffers to take off,\
+  [expr {[llength $hold_requests] / 2}] hold endpoints"
 
 remove_fillers
-set shapes_before [net_shapes]
-set masters_before [cell_masters]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 global_route -start_incremental
 
-# 1. hold buffers off setup-failing paths
-# The flow's hold repair works at the fast corner, where the clocks of some
-# port registers arrive up to 67 ps after the register that the port delays
-# count from, and at the slow corner 60 ps before it (runs/unit_final.rst):
-# a buffer that mends hold there costs setup here. A buffer goes when the
-# worst hold slack through its output, less its own delay, stays above the
-# margin at both corners.
-# Hold slack on the worst hold path through a buffer, less the buffer's
-# delay on that path; no path leaves all the room there is.
-proc hold_room {in_pin out_pin scene} {
-  set paths [find_timing_paths -path_delay min -through $out_pin -scenes $scene -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
+# the centre of some pins' instances, in um
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set path [lindex $paths 0]
-  set times [dict create]
-  foreach point [get_property $path points] {
-    dict set times [get_full_name [get_property $point pin]] [get_property $point arrival]
-  }
-  set in_name [get_full_name $in_pin]
-  set out_name [get_full_name $out_pin]
-  if {![dict exists $times $in_name] || ![dict exists $times $out_name]} {
-    error "ECO: the hold path through $out_name does not pass $in_name"
-  }
-  return [expr {[get_property $path slack] - ([dict get $times $out_name] - [dict get $times $in_name])}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
-# remove_buffers refused these buffers (RSZ-0097) in a trial on the routed
-# top, so a buffer is taken out by hand: its loads move to its input net.
-# A buffer on a port's own net stays: in the first run of this stage,
-# taking those out left 11 input ports meeting logic with no buffer between,
-# which sign-off's electrical check fails (runs/unit_eco.rst). This guard
-# was added after that run and has not run yet.
-proc remove_hold_buffer {inst} {
+
+# 1. clock stages
+# Pins on one net with the same count share a chain of buffers.
+# A chain drives four pins at most, so that its delay stays near the one
+# that the plan counts on.
+set chains [dict create]
+foreach {name count} $clock_requests {
+  set pin [get_pins $name]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set part 0
+  while {[dict exists $chains [list $net $count $part]] && [llength [dict get $chains [list $net $count $part]]] >= 4} {
+    incr part
+  }
+  dict lappend chains [list $net $count $part] $pin
+}
+set clock_buffers 0
+dict for {key pins} $chains {
+  lassign $key net_name count part
+  set location [centre $pins]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer eco_clock_$clock_buffers
+    # insert_buffer appends a number to both names, so the buffer is found
+    # from what it returns
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+      -location $location -buffer_name $buffer -net_name ${buffer}_net]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    incr clock_buffers
+  }
+}
+puts "ECO: $clock_buffers clock delay buffers on [dict size $chains] nets"
+
+# 2. hold buffers off failing setup paths
+# remove_buffers refused these buffers (RSZ-0097) on the routed top, so a
+# buffer is taken out by hand: its loads move to its input net.
+foreach name $removals {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set out_net [[$inst findITerm Y] getNet]
   set in_net [[$inst findITerm A] getNet]
-  if {$out_net eq "NULL" || $in_net eq "NULL" || [llength [$out_net getBTerms]] > 0
-      || [llength [$in_net getBTerms]] > 0} {
-    return 0
+  if {[llength [$out_net getBTerms]] > 0 || [llength [$in_net getBTerms]] > 0} {
+    error "ECO: $name is a port's own buffer"
   }
   set loads {}
   foreach iterm [$out_net getITerms] {
@@ -107,101 +105,54 @@ proc remove_hold_buffer {inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
-  return 1
 }
-set removed 0
-set examined [dict create]
-foreach round {1 2 3 4} {
-  set candidates {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst_name [get_full_name [get_cells -of_objects $pin]]
-      if {[string match *hold* [lindex [split $inst_name /] end]] && [get_property $pin direction] eq "output"
-          && ![dict exists $examined $inst_name]} {
-        dict set examined $inst_name 1
-        lappend candidates $inst_name
-      }
-    }
+puts "ECO: [llength $removals] hold buffers taken off"
+
+# 3. hold buffers
+set hold_count 0
+foreach {name count} $hold_requests {
+  set pin [get_pins $name]
+  set location [centre [list $pin]]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer eco_hold_$hold_count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr hold_count
   }
-  if {[llength $candidates] == 0} {
-    break
-  }
-  set taken 0
-  foreach name $candidates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set in_pin [get_pins $name/A]
-    set out_pin [get_pins $name/Y]
-    set keep 0
-    foreach scene {fast slow} {
-      if {[hold_room $in_pin $out_pin $scene] < $margin} {
-        set keep 1
-      }
-    }
-    if {$keep} {
-      continue
-    }
-    if {![remove_hold_buffer $inst]} {
-      continue
-    }
-    incr removed
-    incr taken
-  }
-  puts "ECO round $round: $taken of [llength $candidates] hold buffers removed from setup-failing paths"
 }
-puts "ECO: $removed hold buffers removed"
+puts "ECO: $hold_count hold buffers"
 
-# 2. setup by sizing, 3. hold by buffers
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp
-repair_timing -hold -hold_margin $margin
-
-# legalize the new and resized cells around the locked rest
-set masters_after [cell_masters]
+# legalize the new cells around the locked rest
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set new 0
-set resized 0
-dict for {name master} $masters_after {
-  if {![dict exists $masters_before $name]} {
-    incr new
-  } elseif {[dict get $masters_before $name] ne $master} {
-    incr resized
-  }
-}
-puts "ECO: $new new cells, $resized resized, [llength $locked] locked"
 detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# wires of the nets whose pins changed or moved
-set shapes_after [net_shapes]
-set changed 0
-dict for {name pins} $shapes_after {
-  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-puts "ECO: $changed nets changed"
 global_route -end_incremental -guide_file $build/5_4_eco.guide
+
+# 4. south-edge port nets
+# Each test port on the south edge drives about 150 um of M7 over a lower
+# partition, and on adjacent tracks those wires couple 34 of their 46 fF to
+# each other. Three pitches between them leave most of that out.
+create_ndr -name south_ports -spacing {M7 0.16}
+set dbu [$block getDbUnitsPerMicron]
+set south 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMin] > 0} {
+    continue
+  }
+  assign_ndr -ndr south_ports -net [$net getName]
+  incr south
+}
+puts "ECO: $south south-edge port nets spaced on M7"
 
 set wires 0
 foreach net [$block getNets] {
@@ -225,7 +176,12 @@ detailed_route \
 
 write_db $build/5_4_eco.odb
 
-# timing on the new extraction
-extract_all 5_4_eco_after
+# timing on the new extraction, flow constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $build/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_4_eco.spef
+}
 report_stage $build/5_4_eco_timing.rpt
 report_corners $build/5_4_eco_timing.rpt
