@@ -1,12 +1,12 @@
-# Timing and slew ECO on the routed top, from the plan of flow/unit/eco_plan.py
+# Timing ECO on the routed top, from the plan of flow/unit/eco_plan.py
 # 1. Clock delay stages ahead of the clock gates and registers at ports that
 #    the tree clocks early, so that port registers sit near the mean arrival.
 # 2. Hold buffers off failing setup paths where hold keeps its margin
 #    without them.
-# 3. Hold buffers at the endpoints that the plan finds short, at any corner
+# 3. Faster twins of the cells on paths that still miss setup.
+# 4. Hold buffers at the endpoints that the plan finds short, at any corner
 #    of any mode it read.
-# 4. Wider spacing on M7 for the south-edge port nets, which cross a lower
-#    partition.
+# 5. A placement gap beside the monitor keep-out.
 # Cells that the ECO does not add are locked while the new ones are
 # legalized. Detailed routing then starts afresh on all the guides: on the
 # routed top, the router given the old wires and every net's guide stood at
@@ -27,6 +27,10 @@ proc remove_buffer {name} {
 }
 proc hold_buffers {pin count} {
   lappend ::hold_requests $pin $count
+}
+set swaps {}
+proc faster_twin {name} {
+  lappend ::swaps $name
 }
 source $::env(ECO_PLAN)
 puts "ECO: [expr {[llength $clock_requests] / 2}] clock pins to delay, [llength $removals] hold buffers to take off,\
@@ -54,34 +58,24 @@ proc centre {pins} {
 }
 
 # 1. clock stages
-# Pins on one net with the same count share a chain of buffers.
-# A chain drives four pins at most, so that its delay stays near the one
-# that the plan counts on.
-set chains [dict create]
+# Each pin gets a chain of its own beside it. Chains shared by up to four
+# pins, placed at their centre, moved the clocks of one block by 22 to 52 ps
+# at SS for one stage in the first run of this stage (runs/unit_eco.rst).
+set clock_buffers 0
 foreach {name count} $clock_requests {
   set pin [get_pins $name]
-  set net [get_full_name [get_nets -of_objects $pin]]
-  set part 0
-  while {[dict exists $chains [list $net $count $part]] && [llength [dict get $chains [list $net $count $part]]] >= 4} {
-    incr part
-  }
-  dict lappend chains [list $net $count $part] $pin
-}
-set clock_buffers 0
-dict for {key pins} $chains {
-  lassign $key net_name count part
-  set location [centre $pins]
+  set location [centre [list $pin]]
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer eco_clock_$clock_buffers
     # insert_buffer appends a number to both names, so the buffer is found
     # from what it returns
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
       -location $location -buffer_name $buffer -net_name ${buffer}_net]]
     [[$inst findITerm Y] getNet] setSigType CLOCK
     incr clock_buffers
   }
 }
-puts "ECO: $clock_buffers clock delay buffers on [dict size $chains] nets"
+puts "ECO: $clock_buffers clock delay buffers"
 
 # 2. hold buffers off failing setup paths
 # remove_buffers refused these buffers (RSZ-0097) on the routed top, so a
@@ -108,7 +102,24 @@ foreach name $removals {
 }
 puts "ECO: [llength $removals] hold buffers taken off"
 
-# 3. hold buffers
+# 3. faster twins on the paths still short of setup
+set swapped 0
+foreach name $swaps {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} {
+    error "ECO: no SLVT twin of $master"
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+puts "ECO: $swapped cells swapped to their SLVT twin"
+
+# 4. hold buffers
 set hold_count 0
 foreach {name count} $hold_requests {
   set pin [get_pins $name]
@@ -122,10 +133,36 @@ foreach {name count} $hold_requests {
 }
 puts "ECO: $hold_count hold buffers"
 
+# 5. a placement gap beside the monitor keep-out
+# A cell that abuts the keep-out on the west or east has its M4 pin access
+# a line end away from the obstruction: the driver of net4648, abutting it
+# at (258.07, 192.78) um, kept one spacing marker through every routing run
+# of the top. A 1 um placement blockage on both sides moves such cells out.
+set gap 1000
+set freed [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M4"} {
+    continue
+  }
+  foreach {x1 x2} [list [expr {[$box xMin] - $gap}] [$box xMin] [$box xMax] [expr {[$box xMax] + $gap}]] {
+    odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        dict set freed [$inst getName] 1
+      }
+    }
+  }
+}
+puts "ECO: [dict size $freed] cells leave the gap beside the keep-out"
+
 # legalize the new cells around the locked rest
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $existing [$inst getName]] && ![dict exists $freed [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -136,23 +173,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -guide_file $build/5_4_eco.guide
-
-# 4. south-edge port nets
-# Each test port on the south edge drives about 150 um of M7 over a lower
-# partition, and on adjacent tracks those wires couple 34 of their 46 fF to
-# each other. Three pitches between them leave most of that out.
-create_ndr -name south_ports -spacing {M7 0.16}
-set dbu [$block getDbUnitsPerMicron]
-set south 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMin] > 0} {
-    continue
-  }
-  assign_ndr -ndr south_ports -net [$net getName]
-  incr south
-}
-puts "ECO: $south south-edge port nets spaced on M7"
 
 set wires 0
 foreach net [$block getNets] {

@@ -130,8 +130,8 @@ foreach inst [get_cells -hierarchical *] {
   }
 }
 
-# hold buffers: worst slack through each, its delay, and whether it is a
-# port's own buffer
+# hold buffers: worst slack through each, its delay, whether it is a
+# port's own buffer, its load count and its cell
 foreach inst [get_cells -hierarchical *hold*] {
   if {![string match BUF* [get_property $inst ref_name]]} {
     continue
@@ -150,7 +150,8 @@ foreach inst [get_cells -hierarchical *hold*] {
       set at_port 1
     }
   }
-  puts $out "buffer\t$name\t[format %.2f [get_property $output slack_max]]\t[format %.2f [get_property $output slack_min]]\t[format %.2f $delay]\t$at_port"
+  set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects $output]]] - 1}]
+  puts $out "buffer\t$name\t[format %.2f [get_property $output slack_max]]\t[format %.2f [get_property $output slack_min]]\t[format %.2f $delay]\t$at_port\t$loads\t[get_property $inst ref_name]"
 }
 
 # hold buffers on the failing setup paths
@@ -167,6 +168,14 @@ foreach end [find_timing_paths -path_delay max -slack_max 10 -group_path_count 1
     }
   }
   puts $out "setup_path\t[get_full_name [get_property $end endpoint]]\t[format %.2f [get_property $end slack]]\t[join $buffers \t]"
+  set cells {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  puts $out "setup_cells\t[get_full_name [get_property $end endpoint]]\t[join $cells \t]"
 }
 
 # paths near failing, with their start points

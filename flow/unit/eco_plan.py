@@ -9,6 +9,7 @@ added where the moves leave hold short. Prints what it predicts.
 import argparse
 import collections
 import math
+import re
 import statistics
 import sys
 
@@ -23,7 +24,7 @@ MAX_STAGES = 2
 
 def read_table(path):
     table = {"arrival": {}, "ports": set(), "gate": {}, "pin": {}, "setup": [], "hold": [],
-             "buffer": {}, "setup_path": []}
+             "buffer": {}, "setup_path": [], "setup_cells": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -40,9 +41,15 @@ def read_table(path):
             elif kind in ("setup", "hold"):
                 table[kind].append((fields[1], fields[2], float(fields[3])))
             elif kind == "buffer":
-                table["buffer"][fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]), fields[5] == "1")
+                # A port's own buffer stays, and so does a strong one or one
+                # with many loads: taking off a BUFx10 with 28 loads left
+                # them on a BUFx2 in the first run of this stage.
+                keep = fields[5] == "1" or int(fields[6]) > 8 or not re.match(r"BUFx([234]|4f)_", fields[7])
+                table["buffer"][fields[1]] = (float(fields[2]), float(fields[3]), float(fields[4]), keep)
             elif kind == "setup_path":
-                table["setup_path"].append((fields[1], float(fields[2]), fields[3:]))
+                table["setup_path"].append((fields[1], float(fields[2]), [field for field in fields[3:] if field]))
+            elif kind == "setup_cells":
+                table["setup_cells"][fields[1]] = [field for field in fields[2:] if field]
             elif kind == "reference":
                 pass
             elif kind == "end":
@@ -135,13 +142,19 @@ def main():
     # 2. hold buffers off the failing setup paths
     # A buffer goes when the worst hold slack through it, less its delay and
     # less the delays of the buffers already taken off the same setup paths,
-    # keeps the margin in every table. A port's own buffer stays.
+    # keeps the margin in every table.
     reference_move = {corner: shifted[corner] - means[corner] for corner in STAGE}
+    worst_start = {}
+    for end, start, slack in sorted(slow["setup"], key=lambda row: -row[2]):
+        worst_start[end] = start
     paths = []
     for end, slack, buffers in slow["setup_path"]:
-        # these paths start at input ports, whose delays count from the
-        # reference register, which moves with the mean
-        predicted = slack + clock_move("SS", end) - reference_move["SS"]
+        # A path from an input port counts from the reference register,
+        # which moves with the mean.
+        start = worst_start.get(end, "")
+        predicted = slack + clock_move("SS", end) - clock_move("SS", start)
+        if "/" not in start:
+            predicted -= reference_move["SS"]
         paths.append([end, predicted, buffers])
     taken = set()
     spent = collections.defaultdict(lambda: collections.defaultdict(float))
@@ -161,10 +174,10 @@ def main():
             if buffer not in table["buffer"]:
                 safe = False
                 break
-            setup, hold, delay, at_port = table["buffer"][buffer]
+            setup, hold, delay, keep = table["buffer"][buffer]
             # an end whose clock moves later loses that much hold as well
             later = max(clock_move(corner, paths[index][0]) for index in on_paths[buffer])
-            if at_port or hold - delay - later - spent[buffer][(mode, corner)] < HOLD_MARGIN:
+            if keep or hold - delay - later - spent[buffer][(mode, corner)] < HOLD_MARGIN:
                 safe = False
                 break
         if not safe:
@@ -181,7 +194,22 @@ def main():
     print("  %d hold buffers taken off failing setup paths; predicted worst setup on those paths %.1f ps" % (
         len(taken), worst_left))
 
-    # 3. hold at every endpoint after the clock moves, in every table
+    # 3. threshold voltage on the paths that still fail
+    # The faster twin has the same footprint, so nothing moves. Registers
+    # and the partitions keep their cells.
+    # Only paths without hold buffers qualify: on the others, hold limited
+    # what step 2 could take off, and faster cells would eat that hold.
+    swaps = set()
+    for end, predicted, buffers in paths:
+        if predicted >= SETUP_MARGIN or buffers:
+            continue
+        for cell in slow["setup_cells"].get(end, []):
+            if "$_" not in cell and "hold" not in cell and not re.fullmatch(r"u_part\d+", cell):
+                swaps.add(cell)
+    print("  %d cells on %d paths without hold buffers go to the SLVT twin" % (
+        len(swaps), sum(1 for path in paths if path[1] < SETUP_MARGIN and not path[2])))
+
+    # 4. hold at every endpoint after the clock moves, in every table
     need = collections.defaultdict(dict)
     for (mode, corner), table in tables.items():
         for end, start, slack in table["hold"]:
@@ -217,6 +245,8 @@ def main():
             handle.write("clock_stages {%s} %d\n" % (pin, stages))
         for buffer in sorted(taken):
             handle.write("remove_buffer {%s}\n" % buffer)
+        for cell in sorted(swaps):
+            handle.write("faster_twin {%s}\n" % cell)
         for end, wanted in sorted(added.items()):
             handle.write("hold_buffers {%s} %d\n" % (end, wanted))
 
