@@ -137,16 +137,19 @@ puts "ECO: $hold_count hold buffers"
 # A cell that abuts the keep-out on the west or east has its M4 pin access
 # a line end away from the obstruction: the driver of net4648, abutting it
 # at (258.07, 192.78) um, kept one spacing marker through every routing run
-# of the top. A 1 um placement blockage on both sides moves such cells out.
+# of the top. A 1 um placement blockage on both sides moves such cells out
+# during legalization, and goes again after it: the tap cells that stand in
+# it are fixed and fail check_placement while it is there.
 set gap 1000
 set freed [dict create]
+set gaps {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "M4"} {
     continue
   }
   foreach {x1 x2} [list [expr {[$box xMin] - $gap}] [$box xMin] [$box xMax] [expr {[$box xMax] + $gap}]] {
-    odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+    lappend gaps [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
     foreach inst [$block getInsts] {
       set cell [$inst getBBox]
       if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]
@@ -170,6 +173,9 @@ foreach inst [$block getInsts] {
 detailed_placement {*}$::env(LEVEL_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $gaps {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 global_route -end_incremental -guide_file $build/5_4_eco.guide
