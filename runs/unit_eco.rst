@@ -1,161 +1,190 @@
 Timing ECO on the routed top
 ============================
 
-The top of :doc:`unit_final` missed setup by 56.9 ps at SS on 190
-endpoints (``m_axis_tready`` into the root queue) and hold by 18.6 ps at FF
-on 39 (leaf queue 1's credit register into ``u_part1/res_ready``), both in
-its sign-off run. This record covers the ECO stage added for them
-(commit 954e3fa) and its run on that build's routed and swapped top
-(``5_3_slew.odb``, the databases of :doc:`unit_final`, RTL c548105).
+The top of :doc:`unit_final` missed, in its sign-off run, setup by 56.9 ps
+at SS on 190 endpoints (``m_axis_tready`` into the root queue, and
+``s_axis_tdata`` into the slice), hold by 18.6 ps at FF on 39, and port
+clock skew by 67.3 ps at SS (747 of 1,347 port registers more than 50 ps
+from the mean arrival). This record covers the ECO stage
+``flow/unit/eco.tcl`` on that build's routed and swapped top
+(``5_3_slew.odb``, RTL c548105) in three forms.
 
-What the paths showed
----------------------
+First form: repair in a two-corner session (commit 954e3fa)
+-----------------------------------------------------------
 
-In the sign-off reports of :doc:`unit_final` (``timing/func/SS/setup.rpt``
-and a report of the same databases and SPEF at FF), the failing setup path
-ran through eight buffers named ``hold*`` (about 250 ps at SS), and its
-hold slack at FF was +72.0 ps::
-
-   SS  capture clock at the queue entry  595.8 ps   port reference register 656.3 ps
-   FF  capture clock at the queue entry  447.9 ps   port reference register 380.8 ps
-
-The root queue's entry clocks arrive 60 ps before the register that the
-port delays count from at SS and 67 ps after it at FF, so the hold repair
-of the flow, which works at FF, put in buffers that setup at SS then pays
-for.
-
-The stage (``flow/unit/eco.tcl``)
----------------------------------
-
-1. Extraction of the routed top, read at both corners.
-2. For each buffer named ``hold*`` on a setup-failing path at the slow
-   corner, the worst hold path through its output is found at each
-   corner, and the buffer is taken out (its loads moved to its input net)
-   when that path's slack less the buffer's delay on it stays at or above
-   the ECO hold margin (``UNIT_ECO_HOLD_MARGIN``, 12 ps) at both. Four
-   rounds at most, each on the failing paths left. ``remove_buffers``
-   refused these buffers (``RSZ-0097``), hence the edit by script.
-3. ``repair_timing -setup`` with sizing and pin swaps only, then
-   ``repair_timing -hold`` with the same margin.
-4. The cells that neither step added nor resized are locked while the
-   others are legalized.
-5. Incremental global route, then every signal wire is taken off and the
-   top is routed again on the guides, with the routing stage's settings
-   and its 14 threads. A first trial that kept the old wires stood at
-   835,442 router markers halfway through its first pass, as the
-   partition's ECO had in :doc:`part_route`; with the wires off, the first
-   pass went as in the routing stage (749 markers at 10%).
-6. Extraction and the stage report again.
-
-``flow/unit/final.tcl`` makes the final database from this stage's;
-the partition's final stage is unchanged.
-
-Run
----
-
-The stage ran with ``make unit-eco`` (3,998 s, 22.1 GB peak):
-
-- Hold buffers taken out: 837 (783, 44 and 10 in three rounds; the fourth
-  found none), 789 of them ``BUFx2_ASAP7_75t_R``.
-- Setup sizing: 140 cells resized (84 up, 56 in threshold voltage), pins
-  swapped on 22. The resizer's setup figure went from the stage's -98.2 ps
-  to -19.5 ps on 8 endpoints, on the parasitics left after the edits.
-- Hold repair: 199 endpoints found; the databases show 292 new
-  ``BUFx2_ASAP7_75t_R`` cells named ``hold*`` (the resizer's own message
-  says 1 inserted). 87 cells resized in all, 52,425 locked.
-- Routing: 1,035 nets changed; 52,157 nets routed again, 874,995 um
-  (880,520 before), 453,491 vias. Markers by pass: 7,412, 1,010, 599, 10,
-  3, 3, then 1 from the seventh pass to the thirtieth, the same M4 spacing
-  marker as before (``net4648`` against the keep-out's obstruction at
-  (258.23, 193.39) um).
-
-Stage reports (``flow/common/report.tcl``, worst of both corners, the
-flow's constraints):
-
-==================  ==================  ==================
-figure              before (5_3_slew)   after (5_4_eco)
-==================  ==================  ==================
-setup WNS, slow     -98.2 ps            -103.0 ps
-setup TNS           -16,093.7 ps        -4,723.9 ps
-hold, slow          n/a                 +15.7 ps
-hold, fast          -18.6 ps            +7.0 ps
-==================  ==================  ==================
-
-The worst setup paths after routing are still ``m_axis_tready`` into the
-root queue, now without hold buffers: the flow's report has the port
-reference at 697.0 ps and the entry's clock at 534.4 ps at SS, 162.6 ps of
-skew against the path, and the enable's fan-out of 71 through a
-``BUFx16f`` gives a ``NAND2x1`` 125 ps. The ECO cannot mend that skew; it
-is the port-register clock skew that sign-off's ``clocks`` check reports
-(:doc:`unit_final`).
-
-Sign-off of the ECO top
------------------------
-
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran with the stage in the
-chain: the partition was up to date, the top's final stage and GDS were
-made from ``5_4_eco.odb``, and the partition run (``-j 4``), the top run
-(``-j 8``) and the own checks ran side by side. The partition passed
-again with the same figures (SIGNOFF PASS, runs/signoff.csv unchanged).
-The top's run ended SIGNOFF FAIL: 23 passed; open: rtl, routing, slack,
-clocks, electrical; failed: ``levels`` ("no run of its own has judged this
-GDS"). Started beside the partition's run, the top's found no partition
-result yet, and its power counted no partition copy: 18.6 mW against
-548.5 mW. ``make signoff`` now starts the top's run after the partition's
-(commit bccf553). The figures it wrote to runs/signoff.csv were not kept.
-``drc`` passed on the 648 windows that the command draws (3,565 s;
-255,970 markers in the 17 stock classes set aside), on the freshly routed
-top. Against the top's sign-off in :doc:`unit_final`:
+The first form loaded the slow and fast corners with the flow's
+constraints, took ``hold*`` buffers off setup-failing paths where hold
+kept 12 ps at both corners (837 of them), sized for setup, repaired hold
+(292 new buffers) and routed afresh. Its sign-off run (``make signoff``,
+``--record`` figures not kept):
 
 ==============  ====================================  ====================================
-check           before the ECO (unit_final)           after the ECO
+check           before the ECO (unit_final)           after the first form
 ==============  ====================================  ====================================
 setup, SS       -56.9 ps, 190 of 19,685 endpoints     -61.8 ps, 58 endpoints, 1.62 ns in all
 hold, FF        -18.6 ps, 39 endpoints                -16.3 ps, 111 (``s_axis_tdata`` into
                                                       ``u_slice/skid_data``)
 hold, SS, TT    pass                                  -23.5 ps and -14.6 ps, 5 endpoints
-                                                      (``m_axis_tready`` into
-                                                      ``u_root/u_queue/valid[0]``)
 hold, shift     FF only                               SS -24.4, TT -13.5, FF -16.2 ps
 port skew       67.3 ps on 747 of 1,347               67.2 ps on 745 of 1,347
-slew            42 pins at SS                         40 pins at SS, 42 at FF
 port buffers    pass                                  fail: 11 input ports meet logic
                                                       with no buffer between
-routing         1 M4 marker                           the same marker
-ir, power,      pass                                  pass
-lvs, gatesim
 ==============  ====================================  ====================================
 
-The own checks of the same ``make signoff`` on the ECO top: flat timing
-setup -87.2 ps (func, slow) and -88.7 ps (bist, slow), hold -14.8 ps
-(shift, slow; ``m_axis_tready`` into ``valid[0]``) and -2.5 to -2.9 ps at
-the fast corner, SRAM paths +87.5 ps; scan shift, four-state reset, the
-top's floorplan and the bump array pass; the partition's floorplan misses
-its utilization as before.
+The form stayed out of the chain, and the final stage read the slew
+stage's database.
 
-The hold miss at ``u_part1/res_ready`` is fixed (+13.9 ps at FF; the other
-seven partitions' ``res_ready`` at +24.2 ps and more); the other port paths lost
-more than the ECO allowed for. Two causes were read:
+Why a session with two corners misjudges the top
+------------------------------------------------
 
-- The ECO judges hold on the flow's constraints. Sign-off's hold check on
-  an input port counts from the reference register's early arrival (the
-  ``m_axis_tready`` path at SS: reference 570.2 ps against its late
-  655.8 ps for setup, the queue's ``valid[0]`` captured at 666.2 ps), and
-  in the shift mode from another reference. Those paths had less hold
-  room in sign-off than in the stage's view, by up to 40 ps; the stage
-  does not load the sign-off modes.
-- 11 of the removed buffers were the only cell on an input port's own net
-  (``s_axis_tdata[186]`` drove ``hold22698`` alone). Sign-off's electrical
-  check wants a buffer between each port and its logic. The stage now
-  keeps a buffer on a port's net; that guard has not run.
+The port delays count from the register nearest the mean clock arrival
+(``at_mean_arrival``), which the SDC finds as it is read. On the routed
+top of :doc:`unit_final`, with sign-off's SPEF read for each corner and
+its functional SDC, a session with both corners loaded reported setup
+-101.8 ps at SS and hold misses on ``m_axis_tdata`` at FF (-11.4 ps),
+where sign-off, one corner a session, reads -56.9 ps and +17.5 ps. The
+first form's hold repair and buffer removal were judged on such numbers.
 
-The ECO is therefore out of the chain again: the final stage reads the
-slew stage's database as in :doc:`unit_final`, whose sign-off figures
-stand. ``make unit-eco`` still runs the stage. Making it judge hold in the
-sign-off modes, or only add hold buffers, is the next step; neither was
-run.
+Three more details were needed before a session of our own matched
+sign-off to the 0.01 ps:
 
-.. image:: bm25_unit_eco.png
+- the SPEF is read before the SDC, since the reference register is chosen
+  when the SDC is read;
+- the ICG views' clock arcs carry a ``when`` condition under which OpenSTA
+  passes no edge, and the registers behind such a gate then drop out of
+  the mean; the sequential views are read from copies without it;
+- the SPEF's own divider is set before reading it, as flat names hold
+  slashes.
 
-The ECO top, drawn from its GDS by ``scripts/gds_picture.py`` with M4 to M9
-as in :doc:`unit_final`; at this scale it does not differ from that one.
+The stage now (``make unit-eco``)
+---------------------------------
+
+1. ``flow/unit/eco_measure.tcl``, one session for each of func at SS, TT
+   and FF and shift at FF, side by side, on the slew stage's extraction:
+   every register's clock arrival, the port registers, the clock gate
+   ahead of each register, every register pin's worst slack, each hold
+   buffer's slack, delay, loads and cell, the hold buffers and cells on
+   each failing setup path, and all paths within 100 ps of failing.
+2. ``flow/unit/eco_plan.py`` reads the four tables and plans:
+
+   - a clock delay of whole stages (one ``BUFx2`` ahead of each clock gate
+     and ungated register of a block) for a block whose port registers the
+     tree clocks early, as long as the paths leaving the block keep 10 ps
+     and the latest port register stays within 38 ps of the mean;
+   - hold buffers off failing setup paths where the worst hold slack
+     through each, less its delay and the delays already taken off the
+     same paths, keeps 8 ps in every table, with buffers shared by the most
+     failing paths first;
+   - the SLVT twin for the cells of failing paths that hold no hold buffer;
+   - hold buffers wherever the clock moves leave hold under 8 ps, as long
+     as setup keeps 10 ps.
+
+3. The edits, legalization of the new cells around the locked rest, and
+   detailed routing afresh at 14 threads, as in the first form.
+
+Second form, first run (commit f7be50d)
+---------------------------------------
+
+The plan delayed the block ``u_slice`` (the input skid buffer, port
+registers 67.3 to 40 ps early at SS) by one stage, on 23 buffers shared by
+up to four clock gates each; took 20 hold buffers off; added 112 hold
+buffers at 82 endpoints; and put 85 south-edge port nets on an M7 rule of
+0.16 um spacing. Detailed routing took 56:52 (12,690, 1,496, 1,049, 20,
+then 1 marker from the fifth pass on, the M4 marker of ``net4648``). The
+stage's closing report did not run: its script was edited in the working
+tree during the run, and OpenROAD reads a script as it goes, so the run
+stopped with a Tcl error after writing its database and SPEF.
+
+The stage's own tables, taken again on the routed result (the same
+sessions, which match sign-off), against the start:
+
+==============  ==============================  ==============================
+figure          before (unit_final)             after the first run
+==============  ==============================  ==============================
+port skew, SS   67.3 ps, 747 over               45.1 ps, none over
+port skew, TT   45.9 ps                         36.6 ps
+port skew, FF   31.7 ps                         33.5 ps
+hold, FF        -18.6 ps, 39 endpoints          +5.3 ps
+hold, TT, SS    +1.4, +8.3 ps                   +11.6, +18.5 ps
+hold, shift FF  -18.6 ps                        +7.8 ps
+setup, SS       -56.9 ps, 190 endpoints         -54.7 ps, 63 endpoints
+slew, SS        42 pins, up to 695.3 ps         29 pins, up to 637.6 ps
+==============  ==============================  ==============================
+
+Three things went otherwise than planned:
+
+- One of the buffers taken off, ``u_root/u_queue/hold10352``, was a
+  ``BUFx10`` with 28 loads. They moved to a ``BUFx2`` hold buffer, which
+  then took 102.8 ps with a 159 ps slew, so the worst ``m_axis_tready``
+  path gained only 2 ps.
+- The shared clock buffers delayed ``u_slice`` by 22 to 52 ps at SS
+  (mean 40.2 ps) where the plan counted 30 ps, so the path from
+  ``u_slice/out_data`` to ``u_router/head_sub`` went from +42.5 ps to
+  -8.3 ps.
+- The M7 spacing rule did not change the coupling of the ``scan_in``
+  wires: ``scan_in[26]`` still couples 14.7 fF to each of two neighbours
+  along its 4.7 kOhm segment.
+
+Second form, second run (commits 9da8300 and 21acbd4)
+-----------------------------------------------------
+
+Changes from the first run:
+
+- one clock buffer for each clock pin, placed at its instance;
+- a hold buffer is taken off only if it is a ``BUFx2``, ``BUFx3``,
+  ``BUFx4`` or ``BUFx4f`` with at most eight loads and not a port's own;
+- the SLVT twin for the nine cells of the one path that still missed
+  setup without hold buffers (``u_part1/mbist_fail[1]`` to
+  ``u_root/stage_data[11]``, -7.0 ps);
+- a 1 um placement blockage on both sides of the monitor keep-out during
+  legalization, so that no cell abuts it (the driver of ``net4648`` did);
+  it is taken off again after legalization, as fixed tap cells stand in
+  it;
+- the M7 spacing rule is gone.
+
+The plan then predicted port skew of 46.9 ps at SS, hold at 8 ps or more
+everywhere, and setup at -7.0 ps before the nine swaps. A first try of
+this run stopped at ``check_placement`` while the blockage was still in
+place (252 cells "not in rows").
+
+The run (``make unit-final``, 3,754 s for the stage, 21.1 GB peak): 77
+clock buffers, 23 hold buffers off, 9 SLVT swaps, 112 hold buffers at 82
+endpoints, 204 cells moved out of the gap. Detailed routing took 54:59:
+12,838, 1,562, 1,023, 12, then 0 markers after the fifth pass. The
+``net4648`` marker is gone. The stage's own report (``5_4_eco_timing.rpt``,
+the flow's constraints with both corners loaded) reads -46.0 ps and
+-7.7 ps, which the tables below do not bear out, for the reason given
+above.
+
+The stage's tables, taken on the routed result (``5_4_eco.odb`` and its
+SPEF), one mode and corner a session:
+
+================  ==============================  ==============================
+figure            before (unit_final)             after the second run
+================  ==============================  ==============================
+setup, SS         -56.9 ps, 190 endpoints         -8.8 ps, 11 endpoints,
+                                                  -41.4 ps in all
+                                                  (``m_axis_tready`` to
+                                                  ``u_root/u_queue/valid[2]``)
+hold, FF          -18.6 ps, 39 endpoints          +3.9 ps
+hold, TT, SS      +1.4, +8.3 ps                   +8.6, +17.8 ps
+hold, shift       -18.6 ps (FF)                   +3.9 ps (FF), +17.8 ps (SS)
+port skew, SS     67.3 ps, 747 of 1,347 over      50.8 ps, 10 over
+                                                  (``u_slice/out_data[77]``)
+port skew, TT     45.9 ps                         34.7 ps
+port skew, FF     31.7 ps                         31.2 ps
+slew, SS          42 pins, up to 695.3 ps         40 pins, up to 695.1 ps
+router markers    1                               0
+================  ==============================  ==============================
+
+Setup now misses only on eleven port paths, by 8.8 ps at most, and port
+skew by 0.8 ps on ten ``u_slice/out_data`` registers. One buffer beside
+each clock pin moved the clocks of ``u_slice`` by 3.5 to 27.9 ps at SS
+(mean 15.8 ps), against the 30 ps that the plan counts for a stage, and
+against 22 to 52 ps (mean 40.2 ps) with shared buffers in the first run:
+the stage's delay depends on its load, and the plan's figure for one
+stage beside one pin is about half of what it assumes. With that figure,
+the plan would give the earliest groups two stages; that has not run. The slew on
+the south ``scan_in`` nets is as before: the ECO does not touch them, and
+the fix is a buffer near each port, which needs rows in the south margin
+(:doc:`unit_strips`) and a rerun from the floorplan.
