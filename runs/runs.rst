@@ -184,10 +184,10 @@ counts the router's markers after detailed routing.
    * - :doc:`unit_eco`
      - ``bm25_unit``
      - c548105
-     - timing ECO on the routed top of :doc:`unit_final`, routed afresh, GDS and full top sign-off (not kept in the flow)
-     - -61.8 (top sign-off, SS)
-     - -1,620 (top sign-off, func SS)
-     - -24.4 (top sign-off, shift SS)
+     - ECO stage on the routed top of :doc:`unit_final`, planned from one-corner timing tables, routed afresh, GDS and full top sign-off (flow 21acbd4, in the chain); SIGNOFF OPEN
+     - -8.8 (top sign-off, SS)
+     - -41.4 (top sign-off, func SS)
+     - +3.9 (top sign-off)
      - 0
-     - 1 (M4 spacing)
+     - 0
      - 826.0 x 382.9 um

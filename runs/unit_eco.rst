@@ -31,8 +31,11 @@ port buffers    pass                                  fail: 11 input ports meet 
                                                       with no buffer between
 ==============  ====================================  ====================================
 
-The form stayed out of the chain, and the final stage read the slew
-stage's database.
+That sign-off run was started beside the partition's, found no partition
+result yet, failed ``levels`` and counted 18.6 mW of power for 548.5,
+with no partition copy; ``make signoff`` now starts the top's run after
+the partition's. The form stayed out of the chain, and the final stage
+read the slew stage's database.
 
 Why a session with two corners misjudges the top
 ------------------------------------------------
@@ -188,3 +191,46 @@ the plan would give the earliest groups two stages; that has not run. The slew o
 the south ``scan_in`` nets is as before: the ECO does not touch them, and
 the fix is a buffer near each port, which needs rows in the south margin
 (:doc:`unit_strips`) and a rerun from the floorplan.
+
+Sign-off of the second run
+--------------------------
+
+The pending rows were set from the stage's tables above before the run:
+the ``routing`` row went, and the ``slack``, ``clocks`` and
+``electrical`` rows took the new figures. The top's run
+(``make -o signoff-part signoff-unit signoff-own THREADS=11
+SIGNOFF_ARGS=--record``; the partition's sign-off of the same GDS from
+:doc:`unit_final` was kept, as nothing in the partition changed) ended
+SIGNOFF OPEN: 25 checks passed; open: rtl, slack, clocks and electrical, each on its pending row.
+
+- ``slack``: setup -8.8 ps at SS on 11 of 19,685 endpoints (func and
+  bist), -41.4 ps in all; hold and every other item pass.
+- ``clocks``: port skew 50.8 ps at SS on 10 of 1,347
+  (``u_slice/out_data[77]`` at 564.3 ps, mean 615.0 ps); TT, FF and clock
+  slew pass.
+- ``electrical``: slew over 320 ps on 40 pins at SS, 23 at TT and 21 at FF,
+  up to 695.1 ps at ``wire25202/A``.
+- ``rtl``: the same register group as before.
+- ``routing`` passes.
+- ``drc`` passed on the 648 windows that the command draws (2,846 s;
+  256,503 markers in the 17 stock classes set aside); ``ir`` read 1.81%
+  on VSS and ``power`` 548.6 mW, as before; ``lvs``, ``gatesim``,
+  ``equiv``, ``levels`` and the other checks pass. ``--record`` wrote the
+  run's 17 figures to runs/signoff.csv.
+
+The stage's tables and sign-off agree to the 0.1 ps on every figure
+above.
+
+The own checks of the same run: flat timing misses setup by 35.0 ps at
+the slow corner in func and bist, on port paths only
+(``m_axis_tready`` and ``s_axis_tdata``), since the reference register's
+clock arrives at 681.9 ps in the flat design against 662.8 ps in the
+top's sign-off; hold is met in every mode (+1.6 ps at the fast corner)
+and the SRAM paths have +87.5 ps. Scan shift through all 36 chains, the
+four-state reset run, the top's floorplan (SLVT 3.9%) and the bump array
+pass; the partition's floorplan misses its utilization as before.
+
+.. image:: bm25_unit_eco.png
+
+The ECO top, drawn from its GDS by ``scripts/gds_picture.py`` with M4 to
+M9; at this scale it does not differ from the top of :doc:`unit_final`.

@@ -11,46 +11,39 @@ all.
 
 ![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
 
-![bm25_unit routed with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_route.png)
+![bm25_unit routed after its ECO, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_eco.png)
 
 **Status: the partition is signed off, the top is not.** Both levels were
-built again from an empty build with `make unit-final` on the RTL of
-commit c548105 and the flow of commit 3d3e9e1, the top laid out on the
-routed partition's views (runs/unit_final.rst). On those databases
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran as one command
-(commit bccf553; the flow as it stands makes the same top, netlist byte
-for byte): the partition `bm25_part` passes again with the same figures,
-SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps; the top `bm25_unit`, with
-eight instances of that partition and its second power grid (commit
-371ce77), ends **SIGNOFF OPEN**: 24 checks pass, and rtl, routing, slack,
-clocks and electrical are open on their pending rows. `runs/signoff.csv`
-was written again with the same figures.
-The grid, gate-level, macro view and LVS misses of the first top
-sign-off (runs/unit_views.rst) are gone; setup (-56.9 ps on 190
-endpoints), hold (-18.6 ps on 39), port clock skew, slew on the south
-`scan_in` nets, one router marker and the `rtl` register group remain
-open. The RTL was frozen at commit be7a1a5 and has changed since with the
-reasons that `doc/plan.rst` lists.
+built from an empty build with `make unit-final` on the RTL of commit
+c548105 (runs/unit_final.rst), and the partition `bm25_part` passes its
+sign-off run, SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps. The top
+`bm25_unit` now goes through a timing ECO stage on its routed database,
+planned from one-corner timing tables (runs/unit_eco.rst, flow of commit
+21acbd4). Its sign-off run on that build (`signoff run` with `--record`,
+through `make signoff-unit` with the partition's run of the same GDS
+kept, and the own checks beside it) ends **SIGNOFF OPEN**: 25 checks
+pass, and slack, clocks, electrical and rtl are open on their pending
+rows:
 
-Two changes for the top's misses were tried and are not in the flow:
-port buffer strips in the south margin for the slew misses, a rerun of
-the top from its floorplan (runs/unit_strips.rst: stopped at global
-route, where the clock tree had come out with hold missed on 1,112
-endpoints), and a timing ECO stage on this build's routed top
-(runs/unit_eco.rst, `make unit-eco`). With the ECO in the chain, `make
-signoff` ran once before (its top run then started beside the
-partition's and failed `levels`; the runs are now ordered): the top's
-hold at `u_part1/res_ready` came to +13.9 ps and setup to -61.8 ps on 58
-endpoints (from -56.9 ps on 190), but hold on other port paths turned to
-misses at SS and TT and 11 input ports lost their only buffer, so the
-final stage reads the slew stage's database again and the figures below
-stand.
+- setup misses by 8.8 ps at SS on 11 endpoints (`m_axis_tready` into
+  the root queue), from 56.9 ps on 190 before the ECO; hold is met in
+  every mode and corner (it missed by 18.6 ps on 39);
+- port clock skew misses by 0.8 ps at SS on 10 of 1,347 port registers
+  (50.8 ps against 50), from 67.3 ps on 747;
+- slew on the south `scan_in` nets is as before (40 pins at SS, up to
+  695.1 ps against 320);
+- the `rtl` register group is as before.
+
+The router's last marker is gone, and `routing` passes. The RTL was frozen
+at commit be7a1a5 and has changed since with the reasons that
+`doc/plan.rst` lists.
 
 ## Targets and results
 
-Figures are from the sign-off runs of this build (runs/unit_final.rst):
-RTL of commit c548105, flow of commit 3d3e9e1, `HEAP_DEPTH` 16, both
-levels from an empty build, unless the row says otherwise. Timing at both
+Figures are from the sign-off runs of this build: RTL of commit c548105,
+`HEAP_DEPTH` 16, the partition from an empty build with the flow of
+commit 3d3e9e1 (runs/unit_final.rst), the top with its ECO stage at
+commit 21acbd4 (runs/unit_eco.rst), unless the row says otherwise. Timing at both
 levels is extracted, at SS for setup and at SS, TT and FF for hold. All
 are with 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
 estimates) and the specification's uncertainty.
@@ -58,14 +51,14 @@ estimates) and the specification's uncertainty.
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +7.5 ps, hold +4.2 ps | sign-off run |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -56.9 ps on 190 of 19,685 endpoints (`m_axis_tready` into the root queue); hold -18.6 ps at FF on 39 (leaf queue 1 credit into `u_part1/res_ready`) | sign-off run |
-| timing in every mode, flat, extracted | no violation | setup -83.6 ps (func, slow), -82.3 ps (bist, slow); hold -33.5 ps (fast, every mode) | `scripts/flat_timing.tcl` on the same databases |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -8.8 ps at SS on 11 of 19,685 endpoints (`m_axis_tready` into the root queue); hold met at SS, TT and FF in every mode | sign-off run |
+| timing in every mode, flat, extracted | no violation | setup -35.0 ps (func and bist, slow) on port paths only, whose reference register is clocked later in the flat design; hold met in every mode (+1.6 ps, fast) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 87.5 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 1.81% VSS (12.7 mV at `u_part6`), 1.12% VDD, at 548.5 mW | sign-off `ir` |
+| static IR drop, top | 2.0% | 1.81% VSS (12.7 mV at `u_part6`), 1.12% VDD, at 548.6 mW | sign-off `ir` |
 | static IR drop, partition | 1.0% | pass, with 3 mW on each SRAM | sign-off `ir` |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew passes; port registers up to 67.3 ps from their mean at SS on 747 of 1,347 | sign-off `clocks` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | slew passes; port registers up to 50.8 ps from their mean at SS on 10 of 1,347 (`u_slice/out_data`), within 50 ps at TT and FF | sign-off `clocks` |
 | clock tree, `bm25_part` | slew at most 60 ps at typical | pass | sign-off run |
-| data pin slew | 320 ps | partition passes; top 42 pins over at SS, up to 695.3 ps on the south `scan_in` nets | sign-off `electrical` |
+| data pin slew | 320 ps | partition passes; top 40 pins over at SS, up to 695.1 ps on the south `scan_in` nets | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
@@ -80,51 +73,49 @@ estimates) and the specification's uncertainty.
 | power, partition workload | none set | 66.2 mW | sign-off run |
 | DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,585 markers of the stock classes set aside by the command | sign-off run |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
-| routing, `bm25_unit` | clean | 1 M4 spacing marker in the spine | sign-off `routing` |
-| DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (255,747 in the 17 stock classes set aside by the command) | sign-off `drc`, `make signoff` run |
+| routing, `bm25_unit` | clean | pass, 0 router markers | sign-off `routing` |
+| DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (256,503 in the 17 stock classes set aside by the command) | sign-off `drc` |
 | gate-level runs, `bm25_part` | pass | pass | sign-off run |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`), read in runs/unit_final.rst | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 462,200 (51,108 in each partition x 8, 53,349 at the top) | routed databases of this build |
+| cells | about 231,000 | about 462,400 (51,108 in each partition x 8, 53,515 at the top) | routed databases of this build |
 
 ## What is open
 
 - The top has not been signed off. Its sign-off run of this build is
-  listed above and in `signoff/pending` row by row (runs/unit_final.rst).
-- Setup at the top: `m_axis_tready` into the root queue misses by up to
-  56.9 ps (190 endpoints). The root queue's entry clocks arrive about
-  60 ps before the register that the port delays count from, and the
-  path carries eight hold buffers (about 250 ps) that the flow's hold
-  repair put there. Why the flow needed them on a path with a 500 ps
-  input delay has not been read.
-- Port clock skew at the top: 747 of 1,347 port registers lie more than
-  50 ps from their mean at SS, up to 67.3 ps. The tree stage balances them
-  on placement parasitics (ports at 752.5 ps against a target of 754.5 ps
-  after four passes); the routed tree spreads them again.
-- Hold at the top: -18.6 ps at FF on 39 endpoints, from the leaf queues'
-  credit registers into the partitions' `res_ready`. The top's ECO stage
-  (`flow/unit/eco.tcl`, `make unit-eco`) fixed these (+13.9 ps) but judges
-  hold on the flow's constraints, and sign-off then found hold misses on
-  other port paths at SS, TT and FF and 11 input ports without a buffer
-  (runs/unit_eco.rst). It is not in the chain to the final stage. Its
-  guard that keeps a port's own buffer was added after that run and has
-  not run. The partition's ECO script (`flow/backend/eco.tcl`) is not in
-  its chain either: routing on the old wires left over 600,000 router
-  markers (runs/part_route.rst), as the top's first trial did (835,442
-  halfway through the first pass), which is why the top's stage routes
-  afresh.
+  listed above and in `signoff/pending` row by row (runs/unit_eco.rst).
+- Setup at the top: 11 endpoints, `m_axis_tready` into the root queue,
+  miss by up to 8.8 ps at SS. The ECO took the hold buffers that hold
+  could spare off these paths; what is left are paths whose hold buffers
+  drive several loads or are the port's own, and the root queue's
+  clocks. The flow's hold repair, which put up to eight buffers on these
+  paths, judges them with both corners in one session, where the port
+  delays count from another register than in sign-off (runs/unit_eco.rst).
+- Port clock skew at the top: ten `u_slice/out_data` registers sit 50.8 ps
+  before the mean at SS, 0.8 ps over. The ECO delays the whole input
+  slice by one buffer ahead of each clock gate; one buffer beside one
+  pin gave 3.5 to 27.9 ps at SS where the plan counts 30, so the
+  earliest gates need a second. That has not run.
 - Slew at the top: the south `scan_in` ports sit on the die's south edge
   on M7 and drive about 150 um of M7 over a lower partition to their first
-  buffer in the spine, up to 695.3 ps against 320 (42 pins at SS). Rows
-  for the port buffers in the south margin were tried and taken out again
-  (runs/unit_strips.rst): repair left those buffers at `BUFx2` (452.7 ps at
-  the spine's end at global route), and the run's clock tree missed hold
-  on 1,112 endpoints at global route against none in the build above.
-  Sizing the port buffers by script is the next step and has not run.
-- One M4 spacing marker stands after detailed routing, between the
-  spine net `net4648` and an obstruction at (258.26, 193.40) um, from the
-  router's fifth pass to its thirtieth.
+  buffer in the spine, up to 695.1 ps against 320 (40 pins at SS). Each of
+  these wires also couples about 15 fF to its neighbours. A spacing rule
+  on M7 for these nets, tried in the ECO, changed nothing, and rows for
+  the port buffers in the south margin were tried and taken out again
+  (runs/unit_strips.rst): repair left those buffers at `BUFx2` and the
+  run's clock tree missed hold on 1,112 endpoints at global route. Sizing
+  the port buffers by script in such a rerun from the floorplan is the
+  next step and has not run.
+- The flow's own stage reports (`*_timing.rpt`) load the slow and fast
+  corners in one session and read the port paths against another
+  reference register than sign-off does: the ECO top's final report
+  reads -46.0 ps and -7.7 ps where sign-off reads -8.8 ps and a met
+  hold. Only the ECO's one-corner tables match sign-off.
+- The partition's ECO script (`flow/backend/eco.tcl`) is not in its
+  chain: routing on the old wires left over 600,000 router markers
+  (runs/part_route.rst), as the top's first ECO trial did, which is why
+  the top's stage routes afresh (about 55 minutes).
 - The sign-off `rtl` check finds one register group of the top whose next
   state differs from the RTL, `g_inner_queue[5].u_queue.data_chain`,
   although the final and synthesised netlists are proved equal. The
@@ -143,9 +134,10 @@ estimates) and the specification's uncertainty.
   moved.
 - `make signoff` has run as one command on built databases (about 80
   minutes: the partition's run, then the top's, with the own checks
-  beside them), not from an empty build. Its summary now takes each
-  sign-off run's verdict line, since the command ends 0 on SIGNOFF OPEN
-  too; that change came after the run and was tried only on saved logs.
+  beside them), not from an empty build. For the ECO top, the
+  partition's run of the same GDS was kept and only the top's run and
+  the own checks were made (`make -o signoff-part signoff-unit
+  signoff-own`).
 - The column spine registers are clocked in every cycle after the slice
   holds a beat. Gating that load flag with the router's wait for an
   acknowledge would win back part of the power and has not been done.
@@ -176,8 +168,8 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 |---|---|
 | `make test` | the CI test: reference model, sign-off of lock, design, bench, mutants and coverage at both levels, the partition through placement, early sign-off of both levels, floorplan and scan checks |
 | `make part-final` | partition: synthesis, floorplan, scan, power grid, placement, clock tree, routing, extraction, GDS |
-| `make unit-final` | top: partition views from the routed partition, then the same stages with eight partition instances |
-| `make unit-eco` | top: timing ECO on the routed top and detailed routing afresh (not in the chain to the final stage) |
+| `make unit-final` | top: partition views from the routed partition, then the same stages with eight partition instances, the ECO stage and the final stage |
+| `make unit-eco` | top: timing tables one mode and corner a session, the ECO plan, the edits and detailed routing afresh on the routed top (in the chain to the final stage) |
 | `make signoff` | both levels to GDS, then `signoff run` at both levels and the project's own checks (flat timing, scan shift, four-state reset, floorplan, bump array) side by side; `SIGNOFF_ARGS=--record` records the figures |
 | `make scan-shift` | scan shift simulation through the placed partition's chains |
 | `make model-test` | reference model self-test and cycle model |
@@ -189,7 +181,8 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 A stage reruns when the content of its inputs changes. Every stage runs at
 `THREADS` (8) threads except the top's detailed routing and ECO, which run
 at `UNIT_ROUTE_THREADS` (14); both counts are part of the stages' stamps,
-since the tools repeat their results only at the same count.
+since the tools repeat their results only at the same count. The ECO's
+four timing sessions run side by side at 3 threads each.
 
 ## Documents
 
