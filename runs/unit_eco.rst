@@ -124,9 +124,9 @@ Three things went otherwise than planned:
   (mean 40.2 ps) where the plan counted 30 ps, so the path from
   ``u_slice/out_data`` to ``u_router/head_sub`` went from +42.5 ps to
   -8.3 ps.
-- The M7 spacing rule did not change the coupling of the ``scan_in``
-  wires: ``scan_in[26]`` still couples 14.7 fF to each of two neighbours
-  along its 4.7 kOhm segment.
+- The M7 spacing rule took the slew misses at SS from 42 pins to 29 but
+  left the worst near where it was (637.6 ps): ``scan_in[26]`` still
+  couples 14.7 fF to each of two neighbours along its 4.7 kOhm segment.
 
 Second form, second run (commits 9da8300 and 21acbd4)
 -----------------------------------------------------
@@ -143,7 +143,9 @@ Changes from the first run:
   legalization, so that no cell abuts it (the driver of ``net4648`` did);
   it is taken off again after legalization, as fixed tap cells stand in
   it;
-- the M7 spacing rule is gone.
+- the M7 spacing rule is gone. It was judged from the coupling of
+  ``scan_in[26]`` alone to have no effect; the pin counts above, read
+  after this run had started, suggest that it took 13 pins under the limit.
 
 The plan then predicted port skew of 46.9 ps at SS, hold at 8 ps or more
 everywhere, and setup at -7.0 ps before the nine swaps. A first try of

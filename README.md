@@ -101,7 +101,8 @@ estimates) and the specification's uncertainty.
   on M7 and drive about 150 um of M7 over a lower partition to their first
   buffer in the spine, up to 695.1 ps against 320 (40 pins at SS). Each of
   these wires also couples about 15 fF to its neighbours. A spacing rule
-  on M7 for these nets, tried in the ECO, changed nothing, and rows for
+  on M7 for these nets, in the ECO's first run, took the count from 42 to
+  29 pins but not the worst, and is not in the stage now; rows for
   the port buffers in the south margin were tried and taken out again
   (runs/unit_strips.rst): repair left those buffers at `BUFx2` and the
   run's clock tree missed hold on 1,112 endpoints at global route. Sizing
