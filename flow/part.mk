@@ -32,12 +32,14 @@ endif
 
 # floorplan
 # The outline holds the cells at 53% once scan, hold buffers at the macro
-# pins (about 270 um2) and the kit's 8 to 24% growth to routing are in, of
-# which we take the middle. A core margin of 2.16 um keeps the rows and
-# the M4 tracks on one grid, so the macros' pins stay on track.
+# pins (about 270 um2) and the growth to routing are in. The growth is the
+# 21% that the routed partition of runs/part_fanout.rst showed, mostly hold
+# buffers; the middle of the kit's 8 to 24% left that partition at 54.2%.
+# A core margin of 2.16 um keeps the rows and the M4 tracks on one grid, so
+# the macros' pins stay on track.
 export PART_UTILIZATION := 0.53
 export PART_HOLD_AREA := 270
-export PART_ROUTING_GROWTH := 0.16
+export PART_ROUTING_GROWTH := 0.21
 export PART_CORE_MARGIN := 2.16
 
 # macros
