@@ -98,15 +98,40 @@ for number in range(1, 8):
     layer = db_tech.findLayer(f"M{number}")
     odb.dbObstruction.create(block, layer, keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())
 
-# Rows only in the spine
+# Rows in the spine and under the south test pins
 # With rows everywhere, repair and hold buffers filled the 10 um channels
 # and the margins, where the partitions' pins and blockages leave almost no
-# tracks, and global routing overflowed there (runs/unit_route.rst). The
-# buffers of the south test pins and clk are legalized into the spine too.
+# tracks, and global routing overflowed there (runs/unit_route.rst). So the
+# channels get no rows, and the south margin only a short band under each
+# group of test pins, for the port buffers. Without it, each south input
+# drove about 150 um of M7 to a buffer in the spine, 639 ps of slew at the
+# slow corner (runs/unit_trim.rst).
+pin_groups = []
+for column in range(columns):
+    test_pins = [iterm.getBBox() for iterm in parts[column].getITerms()
+                 if iterm.getSigType() == "SIGNAL" and re.match(r"(scan|mbist)_", iterm.getMTerm().getName())]
+    pin_groups.append((min(box.xMin() for box in test_pins), max(box.xMax() for box in test_pins)))
+pin_groups.append((lower[columns // 2 - 1].xMax(), lower[columns // 2].xMin()))
+band_rows = 4
+band_pad = to_dbu(2.0)
+band_top = core.yMin() + band_rows * row_height
+if band_top > lower[0].yMin():
+    sys.exit("blocks: the south row band reaches the partitions")
+
 for row in list(block.getRows()):
     box = row.getBBox()
-    if box.yMin() < lower[0].yMax() or box.yMax() > upper[0].yMin():
-        odb.dbRow.destroy(row)
+    if lower[0].yMax() <= box.yMin() and box.yMax() <= upper[0].yMin():
+        continue
+    if box.yMax() <= band_top:
+        site = row.getSite()
+        origin_x, origin_y = row.getOrigin()
+        spacing = row.getSpacing()
+        for index, (low, high) in enumerate(pin_groups):
+            start = origin_x + -(-(low - band_pad - origin_x) // spacing) * spacing
+            sites = (high + band_pad - start) // spacing
+            odb.dbRow.create(block, f"{row.getName()}_south{index}", site, start, origin_y, row.getOrient(),
+                             "HORIZONTAL", sites, spacing)
+    odb.dbRow.destroy(row)
 
 for row in list(block.getRows()):
     box = row.getBBox()

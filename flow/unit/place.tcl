@@ -38,6 +38,38 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # The partition views give their pins no slew limit, so the kit's 320 ps
 # is set on the whole design, or long nets into the partitions stay unbuffered.
 buffer_ports
+
+# South port buffers
+# The short rows in the south margin are for the south test pins' own
+# buffers. A region over them with only those buffers in its group keeps
+# every other cell out, which the legalizer would otherwise bring down from
+# above the lower partitions (a synchronizer and two inverters, in a trial
+# on the routed top's netlist). clk has no port buffer.
+set region [odb::dbRegion_create $block south_ports]
+$region setRegionType EXCLUSIVE
+foreach row [$block getRows] {
+  if {[string match *_south* [$row getName]]} {
+    set box [$row getBBox]
+    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set group [odb::dbGroup_create $region south_ports]
+set die_south [[$block getDieArea] yMin]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getBBox] yMin] > $die_south || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  error "no south port buffers found"
+}
+puts "south port buffers: [llength [$group getInsts]]"
+
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
 repair_design
