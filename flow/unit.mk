@@ -70,8 +70,8 @@ export UNIT_SLEW_MARGIN := 20
 export UNIT_CAP_MARGIN := 10
 
 # legalization
-# Rows are only in the spine, and a buffer of a south test pin starts up to
-# 130 um below it.
+# Apart from the south port buffers' band, rows are only in the spine, and
+# a repair buffer placed over a partition can be up to 130 um from it.
 UNIT_DISPLACEMENT := -max_displacement {80 150}
 
 # routing
@@ -297,8 +297,8 @@ $(UNIT)/5_4_eco.odb: $(UNIT)/5_4_eco.stamp | $(UNIT)/lib/.unzipped
 # trim round on the ECO's routed result
 # The same tables, taken on the ECO's extraction, and a plan of small
 # edits: clock stages for the gates still near the early limit, hold
-# buffers off or larger on the paths still short, and an M7 spacing rule on
-# the south test nets. Routed afresh like the ECO.
+# buffers off or larger on the paths still short. Routed afresh like the
+# ECO.
 UNIT_TRIM_SESSION = LIB_DIR=$(UNIT)/lib LEVEL_VIEWS=$(UNIT_VIEWS) THREADS=3 ECO_MODE=$(word 1,$(subst :, ,$(1))) \
   ECO_CORNER=$(word 2,$(subst :, ,$(1))) ECO_DB=$(UNIT)/5_4_eco.odb ECO_SPEF=$(UNIT)/5_4_eco.spef \
   ECO_TABLE=$(UNIT)/trim/$(subst :,_,$(1)).tsv $(OPENROAD) -log $(UNIT)/trim/$(subst :,_,$(1)).log flow/unit/eco_measure.tcl

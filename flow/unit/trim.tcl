@@ -97,39 +97,6 @@ foreach {name count} $hold_requests {
 }
 puts "trim: $hold_count hold buffers"
 
-# South test ports
-# Each south test net runs about 150 um of M7 over a lower partition
-# between its port and the spine, and most of its 46 fF is coupling to the
-# next test wire (runs/unit_eco.rst). Five tracks of space between them
-# take part of that out. The unit's own test pins stand 0.256 um apart, so
-# a wider space cannot be met at their pins: at 0.24 um the router kept
-# twelve markers there (runs/unit_trim.rst). A rule five tracks wide as
-# well left 379 RECTONLY and 382 spacing markers on M7 after the router's
-# first pass, where the wide wires meet the pins. The output ports' drivers
-# in the spine are raised to BUFx6f, as two of them were over the slew
-# limit as BUFx3.
-create_ndr -name south_test -spacing {M7 0.16}
-set south_nets 0
-set drivers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$bterm getBBox] yMin] > 0 || [$bterm getName] eq "clk"} {
-    continue
-  }
-  assign_ndr -ndr south_test -net [$net getName]
-  incr south_nets
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^BUFx[234]f?_} [[$inst getMaster] getName]]} {
-        resize $inst BUFx6f
-        incr drivers
-      }
-    }
-  }
-}
-puts "trim: $south_nets south test nets on the M7 spacing rule, $drivers output drivers raised"
-
 # legalize the new and resized cells around the locked rest
 set locked {}
 foreach inst [$block getInsts] {
