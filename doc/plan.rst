@@ -94,7 +94,10 @@ shard index. After the last score it sends its list best first, one entry for
 each result credit from the merge tree. The merge tree has seven two-way
 nodes in three registered levels. Each column's leaf node sits in the spine
 between the column's two partitions, and the root at the east end forms the
-32-bit doc ID as the window base plus {shard index, partition}. The root
+32-bit doc ID as the window base plus {shard index, partition}. Below the
+root, a node and its queue carry only the partition bits that differ
+between their entries (the row in a column node, the row and column bit 0
+in nodes 4 and 5), and the parent adds the fixed bit back. The root
 sends exactly ``HEAP_DEPTH`` entries and sets ``m_axis_tlast`` on the last.
 The eight lists hold eight times that many, so afterwards every node takes
 and drops what is left until each list has shown ``res_last``. Only then do
@@ -294,9 +297,14 @@ for columns 2 and 3, so the 512-bit bus passes the keep-out once and no
 segment is longer than about 400 um. The merge root and the ``m_axis`` pins
 are at the east end. Test pins on the south edge reach the spine on M7 over
 the lower row, because the partitions use only M1 to M6. The top has
-standard-cell rows only in the spine. The channels and margins carry wires
-only, so that the partitions' pins there keep their tracks, and the buffers
-of the south pins are placed in the spine above them. The top routes
+standard-cell rows in the spine, and four short rows in the south margin
+under each group of south pins. The channels and the rest of the margins
+carry wires only, so that the partitions' pins there keep their tracks.
+The south rows hold only the south pins' own port buffers, fenced by a
+region, so that each test input drives a few microns to its buffer and
+the buffer drives the 150 um of M7 to the spine. Without them a south input
+drove that wire from the pin, up to 639 ps of slew at the slow corner
+against the kit's 320 ps (runs/unit_trim.rst). The top routes
 signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.

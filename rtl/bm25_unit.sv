@@ -47,6 +47,16 @@ module bm25_unit
   localparam int HALF_W        = 1 + IDF_W + SUB_DATA_W + 4 * POSTINGS;
   localparam int COLUMN_W      = 1 + IDF_W + SUB_DATA_W + 2 * POSTINGS;
 
+  // A result key is the window-local doc ID, whose low three bits name the
+  // partition. Below the root, some of those bits are the same for every
+  // entry of a node (bits 1:0 in a column node, bit 1 in nodes 4 and 5), so
+  // the nodes and queues carry only the others and the parent adds the
+  // fixed bit back.
+  localparam int COLUMN_KEY_W   = SHARD_W + 1;
+  localparam int PAIR_KEY_W     = SHARD_W + 2;
+  localparam int COLUMN_ENTRY_W = 1 + SCORE_W + COLUMN_KEY_W;
+  localparam int PAIR_ENTRY_W   = 1 + SCORE_W + PAIR_KEY_W;
+
   // reset and test
   logic                                                  mode_sync;
   logic                                                  test_reset;
@@ -106,7 +116,8 @@ module bm25_unit
   logic [PART_N-1:0][LEAF_ENTRY_W-1:0]                   leaf_head;
   logic [PART_N-1:0]                                     leaf_pop;
   logic [NODES-2:0]                                      inner_valid;
-  logic [NODES-2:0][NODE_ENTRY_W-1:0]                    inner_head;
+  logic [LEAVES-1:0][COLUMN_ENTRY_W-1:0]                 column_head;
+  logic [1:0][PAIR_ENTRY_W-1:0]                          pair_head;
   logic [NODES-2:0]                                      inner_pop;
   logic [NODES-2:0]                                      inner_credit;
   logic [NODES-1:0]                                      node_valid;
@@ -116,7 +127,9 @@ module bm25_unit
   logic [NODES-1:0]                                      node_last;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [NODES-1:0][SCORE_W-1:0]                         node_score;
-  logic [NODES-1:0][KEY_W-1:0]                           node_key;
+  logic [LEAVES-1:0][COLUMN_KEY_W-1:0]                   column_key;
+  logic [1:0][PAIR_KEY_W-1:0]                            pair_key;
+  logic [KEY_W-1:0]                                      root_key;
   logic [NODES-1:0]                                      node_finished;
   logic [NODES-1:0][1:0]                                 node_credit;
   logic [NODES-1:0]                                      node_drop;
@@ -504,7 +517,8 @@ module bm25_unit
     localparam int REGION = (c < 2) ? REGION_WEST : REGION_EAST;
 
     merge_node #(
-      .CREDITS (TREE_CREDITS)
+      .CREDITS   (TREE_CREDITS),
+      .KEY_WIDTH (COLUMN_KEY_W)
     ) u_node (
       .clk        (clk),
       .reset      (func_reset[REGION]),
@@ -512,20 +526,20 @@ module bm25_unit
       .a_valid    (leaf_valid[c]),
       .a_last     (leaf_head[c][LEAF_ENTRY_W-1]),
       .a_score    (leaf_head[c][SHARD_W +: SCORE_W]),
-      .a_key      ({leaf_head[c][SHARD_W-1:0], 3'(c)}),
+      .a_key      ({leaf_head[c][SHARD_W-1:0], 1'b0}),
       .a_finished (1'b0),
       .a_pop      (leaf_pop[c]),
       .b_valid    (leaf_valid[c+COLUMNS]),
       .b_last     (leaf_head[c+COLUMNS][LEAF_ENTRY_W-1]),
       .b_score    (leaf_head[c+COLUMNS][SHARD_W +: SCORE_W]),
-      .b_key      ({leaf_head[c+COLUMNS][SHARD_W-1:0], 3'(c + COLUMNS)}),
+      .b_key      ({leaf_head[c+COLUMNS][SHARD_W-1:0], 1'b1}),
       .b_finished (1'b0),
       .b_pop      (leaf_pop[c+COLUMNS]),
       .out_credit (node_credit[c]),
       .out_valid  (node_valid[c]),
       .out_last   (node_last[c]),
       .out_score  (node_score[c]),
-      .out_key    (node_key[c]),
+      .out_key    (column_key[c]),
       .finished   (node_finished[c])
     );
   end
@@ -534,19 +548,31 @@ module bm25_unit
   for (genvar n = 0; n < NODES - 1; n++) begin : g_inner_queue
     localparam int PARENT = LEAVES + n / 2;
     localparam int REGION = (PARENT == 4) ? REGION_WEST : ((PARENT == 5) ? REGION_EAST : REGION_ROOT);
+    localparam int WIDTH  = (n < LEAVES) ? COLUMN_ENTRY_W : PAIR_ENTRY_W;
+
+    logic [WIDTH-1:0] push_data;
+    logic [WIDTH-1:0] head_data;
+
+    if (n < LEAVES) begin : g_column
+      assign push_data      = {node_last[n], node_score[n], column_key[n]};
+      assign column_head[n] = head_data;
+    end else begin : g_pair
+      assign push_data           = {node_last[n], node_score[n], pair_key[n-LEAVES]};
+      assign pair_head[n-LEAVES] = head_data;
+    end
 
     merge_queue #(
       .DEPTH (TREE_CREDITS),
-      .WIDTH (NODE_ENTRY_W)
+      .WIDTH (WIDTH)
     ) u_queue (
       .clk        (clk),
       .reset      (func_reset[REGION]),
       .scan_en    (scan_en),
       .push       (node_valid[n]),
-      .push_data  ({node_last[n], node_score[n], node_key[n]}),
+      .push_data  (push_data),
       .pop        (inner_pop[n]),
       .head_valid (inner_valid[n]),
-      .head_data  (inner_head[n]),
+      .head_data  (head_data),
       .credit     (inner_credit[n])
     );
 
@@ -558,34 +584,59 @@ module bm25_unit
   // bypass, because its credits return through the root's stage register
   // and result queue, a loop of four cycles only with the bypass.
   for (genvar n = LEAVES; n < NODES; n++) begin : g_upper_node
-    localparam int A      = 2 * (n - LEAVES);
-    localparam int B      = A + 1;
-    localparam int REGION = (n == 4) ? REGION_WEST : ((n == 5) ? REGION_EAST : REGION_ROOT);
+    localparam int A         = 2 * (n - LEAVES);
+    localparam int B         = A + 1;
+    localparam int REGION    = (n == 4) ? REGION_WEST : ((n == 5) ? REGION_EAST : REGION_ROOT);
+    localparam int KEY_WIDTH = (n < NODES - 1) ? PAIR_KEY_W : KEY_W;
+
+    logic                 a_last;
+    logic                 b_last;
+    logic [SCORE_W-1:0]   a_score;
+    logic [SCORE_W-1:0]   b_score;
+    logic [KEY_WIDTH-1:0] a_key;
+    logic [KEY_WIDTH-1:0] b_key;
+    logic [KEY_WIDTH-1:0] out_key;
+
+    // The even column or pair comes in on A, so A's fixed key bit is 0.
+    if (n < NODES - 1) begin : g_pair
+      assign {a_last, a_score}  = column_head[A][COLUMN_KEY_W +: 1 + SCORE_W];
+      assign {b_last, b_score}  = column_head[B][COLUMN_KEY_W +: 1 + SCORE_W];
+      assign a_key              = {column_head[A][COLUMN_KEY_W-1:0], 1'b0};
+      assign b_key              = {column_head[B][COLUMN_KEY_W-1:0], 1'b1};
+      assign pair_key[n-LEAVES] = out_key;
+    end else begin : g_root
+      assign {a_last, a_score}  = pair_head[0][PAIR_KEY_W +: 1 + SCORE_W];
+      assign {b_last, b_score}  = pair_head[1][PAIR_KEY_W +: 1 + SCORE_W];
+      assign a_key              = {pair_head[0][PAIR_KEY_W-1:1], 1'b0, pair_head[0][0]};
+      assign b_key              = {pair_head[1][PAIR_KEY_W-1:1], 1'b1, pair_head[1][0]};
+      assign root_key           = out_key;
+    end
 
     merge_node #(
       .CREDITS       ((n == NODES - 1) ? RESULT_DEPTH : TREE_CREDITS),
-      .CREDIT_BYPASS (n == NODES - 1)
+      .CREDIT_BYPASS (n == NODES - 1),
+      .KEY_WIDTH     (KEY_WIDTH)
     ) u_node (
       .clk        (clk),
       .reset      (func_reset[REGION]),
       .drop       (node_drop[n]),
       .a_valid    (inner_valid[A]),
-      .a_last     (inner_head[A][NODE_ENTRY_W-1]),
-      .a_score    (inner_head[A][KEY_W +: SCORE_W]),
-      .a_key      (inner_head[A][KEY_W-1:0]),
+      .a_last     (a_last),
+      .a_score    (a_score),
+      .a_key      (a_key),
       .a_finished (node_finished[A]),
       .a_pop      (inner_pop[A]),
       .b_valid    (inner_valid[B]),
-      .b_last     (inner_head[B][NODE_ENTRY_W-1]),
-      .b_score    (inner_head[B][KEY_W +: SCORE_W]),
-      .b_key      (inner_head[B][KEY_W-1:0]),
+      .b_last     (b_last),
+      .b_score    (b_score),
+      .b_key      (b_key),
       .b_finished (node_finished[B]),
       .b_pop      (inner_pop[B]),
       .out_credit (node_credit[n]),
       .out_valid  (node_valid[n]),
       .out_last   (node_last[n]),
       .out_score  (node_score[n]),
-      .out_key    (node_key[n]),
+      .out_key    (out_key),
       .finished   (node_finished[n])
     );
   end
@@ -620,7 +671,7 @@ module bm25_unit
     .scan_en        (scan_en),
     .node_valid     (node_valid[NODES-1]),
     .node_score     (node_score[NODES-1]),
-    .node_key       (node_key[NODES-1]),
+    .node_key       (root_key),
     .node_finished  (node_finished[NODES-1]),
     .node_credit    (node_credit[NODES-1]),
     .drop           (drop),

@@ -8,32 +8,33 @@ module merge_node
   import bm25_pkg::*;
 #(
   parameter int CREDITS       = TREE_CREDITS,
-  parameter bit CREDIT_BYPASS = 1'b0
+  parameter bit CREDIT_BYPASS = 1'b0,
+  parameter int KEY_WIDTH     = KEY_W
 ) (
-  input  logic               clk,
-  input  logic               reset,
-  input  logic               drop,
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 drop,
 
-  input  logic               a_valid,
-  input  logic               a_last,
-  input  logic [SCORE_W-1:0] a_score,
-  input  logic [KEY_W-1:0]   a_key,
-  input  logic               a_finished,
-  output logic               a_pop,
+  input  logic                 a_valid,
+  input  logic                 a_last,
+  input  logic [SCORE_W-1:0]   a_score,
+  input  logic [KEY_WIDTH-1:0] a_key,
+  input  logic                 a_finished,
+  output logic                 a_pop,
 
-  input  logic               b_valid,
-  input  logic               b_last,
-  input  logic [SCORE_W-1:0] b_score,
-  input  logic [KEY_W-1:0]   b_key,
-  input  logic               b_finished,
-  output logic               b_pop,
+  input  logic                 b_valid,
+  input  logic                 b_last,
+  input  logic [SCORE_W-1:0]   b_score,
+  input  logic [KEY_WIDTH-1:0] b_key,
+  input  logic                 b_finished,
+  output logic                 b_pop,
 
-  input  logic [1:0]         out_credit,
-  output logic               out_valid,
-  output logic               out_last,
-  output logic [SCORE_W-1:0] out_score,
-  output logic [KEY_W-1:0]   out_key,
-  output logic               finished
+  input  logic [1:0]           out_credit,
+  output logic                 out_valid,
+  output logic                 out_last,
+  output logic [SCORE_W-1:0]   out_score,
+  output logic [KEY_WIDTH-1:0] out_key,
+  output logic                 finished
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);
