@@ -390,9 +390,14 @@ c548105    simulation checks start after six cycles of      gate-level sign-off
            changes (both netlists byte-identical)           credit overflow' at
                                                             4 ns from a random
                                                             start
+309238f    merge nodes and queues below the root carry      top's rtl check: 1 of
+           only the partition bits that vary between        7975 registers' next
+           their entries; the parent adds the fixed bit     states differ,
+           back (50 flops fewer)                            g_inner_queue[5]
+                                                            .u_queue.data_chain
 =========  ==============================================  =====================
 
-The last change answers two paths of the routed top's global-route estimate
+The change of f039d4f answers two paths of the routed top's global-route estimate
 at the slow corner. The valid flag of the east sub-beat copy drove the data
 gates of column 3 through six wire buffers (-194.1 ps), and the credit flag
 of the merge queue at the root reached the entry gates of the queues under
@@ -409,3 +414,14 @@ registers, which now load whenever the slice holds a beat, as the sub-beat
 copies already do. In the sustained workload they load in 3,761 cycles
 instead of 1,779, and while a command waits for its acknowledgement (a
 window end during the scan) they load in every cycle.
+
+The change of 309238f answers the top's rtl check, which found the next
+state of ``g_inner_queue[5].u_queue.data_chain`` different from the RTL.
+Bit 1 of every key in that queue is the constant 1 (columns 2 and 3), which
+the check's flattened RTL folds into a constant, while the synthesised
+queue kept a register for it. The column nodes and their queues now carry
+{shard index, row} and nodes 4 and 5 {shard index, row, column bit 0}, and
+each parent appends the bit that its input fixes. The order of the merge
+is the same, because a fixed bit is equal on both inputs of a node. The
+bench, coverage and mutant runs pass as before; the rtl check on the new
+netlist needs the rebuilt top.
