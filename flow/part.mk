@@ -70,6 +70,9 @@ export PART_CLOCK_DIAMETER := 40
 export PART_ECO_HOLD_MARGIN := 12
 export PART_HOLD_MARGIN := 18
 export PART_SLEW_TARGET := 300
+# Paths under 5 ps of setup on the routed partition take SLVT cells
+# (flow/backend/setup_swap.tcl).
+export PART_SETUP_TARGET := 5
 # margins, in percent of the limits, of the repair at global route
 export PART_SLEW_MARGIN := 10
 export PART_CAP_MARGIN := 10
@@ -108,6 +111,7 @@ $(PART)/%: export LEVEL_CLOCK_SPACING = $(PART_CLOCK_SPACING)
 $(PART)/%: export LEVEL_HOLD_MARGIN = $(PART_HOLD_MARGIN)
 $(PART)/%: export LEVEL_ECO_HOLD_MARGIN = $(PART_ECO_HOLD_MARGIN)
 $(PART)/%: export LEVEL_SLEW_TARGET = $(PART_SLEW_TARGET)
+$(PART)/%: export LEVEL_SETUP_TARGET = $(PART_SETUP_TARGET)
 $(PART)/%: export LEVEL_SLEW_MARGIN = $(PART_SLEW_MARGIN)
 $(PART)/%: export LEVEL_CAP_MARGIN = $(PART_CAP_MARGIN)
 $(PART)/%: export LEVEL_ADJUST_LOW = $(PART_ADJUST_LOW)
@@ -235,13 +239,14 @@ $(PART)/5_3_eco.stamp: $(PART)/5_2_route.odb FORCE
 $(PART)/5_3_eco.odb: $(PART)/5_3_eco.stamp | $(PART)/lib/.unzipped
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_eco.log flow/backend/eco.tcl
 
-# slew repair by threshold-voltage swap on the routed database
+# slew and setup repair by threshold-voltage swap on the routed database
 $(PART)/5_3_slew.stamp: $(PART)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "slew $(PART_SLEW_TARGET)" $(PART)/5_2_route.odb \
-	  flow/backend/slew_swap.tcl flow/backend/slew_apply.tcl $(PART_BACKEND)
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "slew $(PART_SLEW_TARGET) setup $(PART_SETUP_TARGET)" $(PART)/5_2_route.odb \
+	  flow/backend/slew_swap.tcl flow/backend/setup_swap.tcl flow/backend/slew_apply.tcl $(PART_BACKEND)
 
 $(PART)/5_3_slew.odb: $(PART)/5_3_slew.stamp | $(PART)/lib/.unzipped
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_slew.log flow/backend/slew_swap.tcl
+	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_setup.log flow/backend/setup_swap.tcl
 	$(PART_TIME) $(OPENROAD) -log $(PART)/5_3_slew_apply.log flow/backend/slew_apply.tcl
 
 # final database, netlist, extraction and GDS
