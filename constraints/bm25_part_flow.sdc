@@ -30,11 +30,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # posting, command and result ports
 # The unit's share of the period is 600 ps, as in the functional mode.
+# The earliest input is 25 ps ahead of the sign-off constraints' edge. On
+# the routed partition the port reference here arrived 11.6 ps later at the
+# slow corner than sign-off's in shift, and scan_in[0] into its first flop
+# read +19.1 ps of hold here and -6.5 ps at sign-off (runs/rebuild.rst).
 set outside [at_mean_arrival clk]
+set early_input -25
 set inputs [get_ports {rst_n post_valid post_cfg post_mask* post_data* post_idf* res_ready}]
 set outputs [get_ports {post_credit* part_ack res_valid res_last res_score* res_index*}]
 set_input_delay {*}$outside -max 600 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $early_input $inputs
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
@@ -42,7 +47,7 @@ set_output_delay {*}$outside -min 0 $outputs
 set test_inputs [get_ports {scan_in* mbist_start}]
 set test_outputs [get_ports {scan_out* mbist_done mbist_fail*}]
 set_input_delay {*}$outside -max 600 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min $early_input $test_inputs
 set_output_delay {*}$outside -max 600 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
