@@ -70,6 +70,21 @@ if {[llength [$group getInsts]] == 0} {
 }
 puts "south port buffers: [llength [$group getInsts]]"
 
+# An input's buffer drives about 150 um of M7 to the spine. The placement
+# estimate left them all at BUFx2, which drove up to 625 ps of slew once
+# routed (runs/rebuild.rst), so they start at BUFx12f.
+set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set raised 0
+foreach inst [$group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getBTerms] ne ""} {
+      $inst swapMaster $strong
+      incr raised
+    }
+  }
+}
+puts "south input buffers raised to BUFx12f: $raised"
+
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
 repair_design
