@@ -40,12 +40,17 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 buffer_ports
 
 # South port buffers
-# The short rows in the south margin are for the south test pins' own
-# buffers. A region over them with only those buffers in its group keeps
-# every other cell out, which the legalizer would otherwise bring down from
-# above the lower partitions (a synchronizer and two inverters, in a trial
-# on the routed top's netlist). clk has no port buffer.
-set region [odb::dbRegion_create $block south_ports]
+# The short rows in the south margin are for the south inputs' own buffers.
+# A region over them with only those buffers in its group keeps every other
+# cell out, which the legalizer would otherwise bring down from above the
+# lower partitions (a synchronizer and two inverters, in a trial on the
+# routed top's netlist). Each of these buffers drives about 150 um of M7 to
+# the spine. The placement estimate left them all at BUFx2, which drove up
+# to 625 ps of slew once routed (runs/rebuild.rst), so they start at
+# BUFx12f. An output's buffer stays in the spine, where it drives the wire
+# to its pin, as BUFx6f: at BUFx3 two of them were just over the slew
+# limit (runs/unit_trim.rst). clk has no port buffer.
+set region [odb::dbRegion_create $block south_inputs]
 $region setRegionType EXCLUSIVE
 foreach row [$block getRows] {
   if {[string match *_south* [$row getName]]} {
@@ -53,37 +58,33 @@ foreach row [$block getRows] {
     odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
-set group [odb::dbGroup_create $region south_ports]
+set group [odb::dbGroup_create $region south_inputs]
+set input_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set output_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set die_south [[$block getDieArea] yMin]
+set outputs 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getBBox] yMin] > $die_south || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      $group addInst [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      $inst swapMaster $input_buffer
+      $group addInst $inst
+    } else {
+      $inst swapMaster $output_buffer
+      incr outputs
     }
   }
 }
-if {[llength [$group getInsts]] == 0} {
-  error "no south port buffers found"
+if {[llength [$group getInsts]] == 0 || $outputs == 0} {
+  error "south port buffers not found"
 }
-puts "south port buffers: [llength [$group getInsts]]"
-
-# An input's buffer drives about 150 um of M7 to the spine. The placement
-# estimate left them all at BUFx2, which drove up to 625 ps of slew once
-# routed (runs/rebuild.rst), so they start at BUFx12f.
-set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set raised 0
-foreach inst [$group getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getNet] getBTerms] ne ""} {
-      $inst swapMaster $strong
-      incr raised
-    }
-  }
-}
-puts "south input buffers raised to BUFx12f: $raised"
+puts "south port buffers: [llength [$group getInsts]] inputs in the margin, $outputs outputs"
 
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
