@@ -263,8 +263,8 @@ Floorplan
 The sizes below start from the plan's estimates. The floorplan scripts
 recompute them from synthesis, and the outline joins the limits at RTL
 freeze. With ``HEAP_DEPTH`` = 16 the partition synthesizes to 5,660 um2 of
-standard cells, not 4,000, and the scripts size it at 194.0 x 141.2 um and
-the top at 826.0 x 382.9 um (ratio 2.16).
+standard cells, not 4,000, and the scripts size it at 195.75 x 142.83 um
+and the top at 833.3 x 386.1 um (ratio 2.16).
 
 **Partition.** The ten macros take 10 x 16.72 x 42 = 7,022 um2. With about
 4,000 um2 of cells at 53% utilization the outline is (7,022 + 4,000) / 0.53 =
@@ -300,30 +300,29 @@ the lower row, because the partitions use only M1 to M6. The top has
 standard-cell rows in the spine, and four short rows in the south margin
 under each group of south pins. The channels and the rest of the margins
 carry wires only, so that the partitions' pins there keep their tracks.
-The south rows hold only the south pins' own port buffers, fenced by a
-region, so that each test input drives a few microns to its buffer and
-the buffer drives the 150 um of M7 to the spine. Without them a south input
-drove that wire from the pin, up to 639 ps of slew at the slow corner
-against the kit's 320 ps (runs/unit_trim.rst). The top routes
+The south rows hold only the south inputs' own port buffers (``BUFx12f``),
+fenced by a region, so that each test input drives a few microns to its
+buffer and the buffer drives the 150 um of M7 to the spine. Without them a
+south input drove that wire from the pin, up to 639 ps of slew at the slow
+corner against the kit's 320 ps (runs/unit_trim.rst). A south output's
+buffer (``BUFx6f``) stands at the spine's edge and drives the wire to its
+pin. The top routes
 signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.
 
-**Routed sizes.** The partition of runs/part_fanout.rst (routed and
-signed off) holds 6,933.4 um2 of standard cells (51,108 cells, hold and
-clock buffers included) and 7,022.4 um2 of macros in a core of 189.6 x
-136.9 um (25,961 um2) inside the 194.0 x 141.2 um outline of 27,390 um2.
-With its tap cells that is 54.2% of the core, against the 53% that the
-outline is sized for. Cell area grew more from the scan netlist to routing
-than the middle of the 8 to 24% that the outline allowed for, mostly in
-hold buffers. Sized from this routed area, a 53% outline needs a core of
-about 26,550 um2, 2.3% more: 191.8 x 138.4 um in an outline of about
-196.1 x 142.7 um (about 28,000 um2). The built outline has not been moved
-to it yet, because the top's floorplan, its channels and the partition's
-pin plan follow from it; the miss stands as an open item. The top keeps
-its 826.0 x 382.9 um die (316,280 um2), which follows from the partition
-outline, the channels and the spine; with the larger outline it would grow
-by about 8 um in x and 3 um in y.
+**Routed sizes.** The first routed partition (runs/part_fanout.rst) held
+6,933.4 um2 of standard cells and 124 um2 of taps beside 7,022.4 um2 of
+macros in a core of 189.6 x 136.9 um, 54.2% against the 53% that the
+outline is sized for. Its cells had grown 21% from the scan netlist with
+the hold allowance (5,804.9 um2), more than the middle of the kit's 8 to
+24% that the outline had taken. The outline now takes that 21%, which
+gives a core of 191.4 x 138.5 um (26,515 um2) in an outline of 195.75 x
+142.83 um. Routed in it (runs/rebuild.rst), the partition holds 6,774.9 um2
+of cells (49,863) and 125 um2 of taps, 52.5% of the core, since the looser
+placement needed fewer repair and hold buffers. The top's die follows
+from the partition outline, the channels and the spine: 833.3 x 386.1 um
+(321,748 um2), ratio 2.16.
 
 **Clock tree.** Each level builds its own tree with LVT buffers and its
 wires estimated on M5. The partition's SRAM clock pins are taken off the
