@@ -1,7 +1,7 @@
 # BM25 scoring unit: build, test and implementation
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 12
 SIGNOFF_OUT := $(BUILD)/ci
 
 .PHONY: all
