@@ -78,3 +78,75 @@ fixed column were stored in 50 registers, which the check's flattened RTL
 folds into constants. The bench, coverage and mutant runs pass as before,
 with the same two unit-level survivors. The top's floorplan reports 3,784.6
 um2 of top cells against 3,814.8 um2.
+
+Partition
+---------
+
+The partition was built from synthesis with the new outline at 12
+threads. Its stages from global placement to global routing were then run
+a second time at the same count, after another make invocation had
+rebuilt them at 8 threads: the second detailed routing gave a database
+equal byte for byte to the first (its hash matched the one in the slew
+stage's stamp), so the later stages were not run again.
+
+That first partition closed at 49,863 cells and 52.5% routed
+utilization, with the flow's final report at -2.4 ps of setup on one path
+(``g_lane[0].u_lane.skid_count[1]`` into ``u_intake.g_entry[27]``). The
+slew stage now also swaps cells to SLVT on paths under 5 ps of setup,
+slowest stage first, keeping 12 ps of hold through each swapped cell
+(``flow/backend/setup_swap.tcl``, commit 84dac98). It swapped three cells
+and the final report read +12.8 ps. Since the swaps keep footprints and
+wires, the timing views came out byte-identical. Sign-off on that GDS
+passed every check but slack::
+
+   FAIL  slack        47 of 54 items passed, 465 s
+           fail hold/shift/SS: -0.006466 ns (at least 0), scan_in[0] to
+           g_bank[0].u_bank.u_collar.fail$_SDFFE_PP0P_/SI; 1 of 14446 endpoints miss
+
+The same endpoint missed in func and bist at SS and FF (-0.7 to -2.0 ps).
+The path is the port, its ``BUFx2`` input buffer and the first flop of
+chain 0, whose clock leaf is late (336.3 ps at SS in sign-off). The flow's
+own report on the same database read +19.1 ps at the slow corner on this
+path: its port reference register (``u_intake.g_entry[10].stored[18]``,
+316.4 ps) stands 11.6 ps later than sign-off's
+(``u_heap.g_stage[3].u_stage.carry_out_score[9]``, 304.8 ps), and its
+capture clock 13.9 ps earlier, with the faster clock input of the flow
+constraints' ``BUFx4`` driver against the shift constraints' ``BUFx2``.
+Hold repair therefore never saw the miss. The partition's flow
+constraints now let every input arrive 25 ps ahead of the port reference
+(commit aa0bae1), and the partition was rebuilt from global placement.
+
+With the early inputs, hold repair inserted 226 buffers after the clock
+tree and 533 at global routing, and the partition closed at 50,695 cells,
+52.7% routed utilization and 0 router markers. The setup swaps found
+nothing under 5 ps (flow report +6.0 ps). Sign-off on this GDS::
+
+   SIGNOFF PASS bm25_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ==================  ====================  ==================
+figure                     previous partition  first rebuild         rebuild, final
+=========================  ==================  ====================  ==================
+outline (um)               193.97 x 141.21     195.75 x 142.83       195.75 x 142.83
+cells                      51,108              49,863                50,695
+routed utilization         54.2%               52.5%                 52.7%
+setup, flow report         +7.5 ps             +12.8 ps (1)          +6.0 ps
+setup, sign-off SS         +7.5 ps             met                   +6.0 ps
+hold, sign-off worst       +4.2 ps             -6.5 ps (shift SS)    +3.9 ps (shift FF)
+=========================  ==================  ====================  ==================
+
+(1) after the three setup swaps; the flow's report read -2.4 ps before
+them. The first rebuild's sign-off also passed placement, routing, DRC,
+LVS, IR, clocks, power, gate-level runs, rtl and mutants. The own
+floorplan check passes on the final partition (utilization 52.7%, chains
+1,700 to 1,701). The timing views changed with the hold buffers on the
+input paths, so the top was started again from synthesis on them.
+
+Not yet run
+-----------
+
+The top on the final partition views (flow 925b081, RTL 309238f) has run
+through global routing; its repair stage, detailed routing, ECO stage,
+trim round and final stage have not finished, so the routed slew of the
+sized south input buffers, the top's timing and its sign-off, the ``rtl``
+check on the new merge keys, flat timing and the scan shift simulation of
+the rebuild are not known yet.

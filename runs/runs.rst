@@ -201,3 +201,23 @@ counts the router's markers after detailed routing.
      - 0
      - 0
      - 826.0 x 382.9 um
+   * - :doc:`rebuild`
+     - ``bm25_part``
+     - c548105 (partition files)
+     - GDS and full sign-off, new outline, setup swaps in the slew stage, early inputs in the flow constraints (flow aa0bae1); SIGNOFF PASS
+     - +6.0 (sign-off, SS)
+     - 0
+     - +3.9 (sign-off, shift FF)
+     - not read
+     - 0
+     - 195.75 x 142.83 um, 52.7%
+   * - :doc:`rebuild`
+     - ``bm25_unit``
+     - 309238f
+     - detailed routing and slew stage with all south port buffers in the margin at ``BUFx2`` (flow e97a00b); stopped there, as the partition views changed
+     - -126.9 (flow report)
+     - -14,756.6
+     - -17.3 (flow report)
+     - not read
+     - 0
+     - 833.3 x 386.1 um

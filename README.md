@@ -9,83 +9,85 @@ ten 256x64 SRAMs) is hardened and placed eight times under a top
 (`bm25_unit`) that holds the posting router and the merge tree, 80 SRAMs in
 all.
 
-![bm25_part routed, M4 blue, M5 green, M6 red](runs/bm25_part_route.png)
+![bm25_part routed in its new outline, M4 blue, M5 green, M6 red](runs/bm25_part_rebuild.png)
 
-![bm25_unit routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_trim.png)
+![bm25_unit of the last signed-off top build, routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_trim.png)
 
-**Status: the partition is signed off, the top is not.** Both levels were
-built from an empty build with `make unit-final` on the RTL of commit
-c548105 (runs/unit_final.rst), and the partition `bm25_part` passes its
-sign-off run, SIGNOFF PASS, setup +7.5 ps, hold +4.2 ps. The top
-`bm25_unit` goes through a timing ECO stage on its routed database
-(runs/unit_eco.rst) and then a trim round of small edits on the ECO's
-result (runs/unit_trim.rst), both planned from one-corner timing tables,
-with the flow of commit df2b1c4. Its sign-off run on that build
-(`signoff run` with `--record`, through `make signoff-unit` with the
-partition's run of the same GDS kept, and the own checks beside it) ends
-**SIGNOFF OPEN**: 26 checks pass, and slack, electrical and rtl are
-open on their pending rows:
+**Status: the partition is signed off, the top is not.** Both levels are
+being rebuilt from synthesis (runs/rebuild.rst) for three items that the
+last top sign-off could not close on its routed database: the partition's
+routed utilization, the slew of the south test inputs, and the top's `rtl`
+check. The changes are a partition outline sized with the growth that the
+routed partition showed, rows in the top's south margin for the south
+inputs' port buffers, and merge keys that carry no fixed bits (RTL
+309238f).
 
-- setup misses by 2.9 ps at SS on one endpoint (`m_axis_tready` into a
-  clock gate enable of the root queue), from 8.8 ps on 11 after the ECO
-  and 56.9 ps on 190 before it; hold is met in every mode and corner;
-- slew on the south `scan_in` nets, 26 pins at SS, up to 638.9 ps
-  against 320 (40 pins, up to 695.1 ps, after the ECO);
-- the `rtl` register group is as before.
+- `bm25_part`, rebuilt with the flow of commit aa0bae1 (RTL unchanged
+  since c548105): **SIGNOFF PASS**, 27 checks, setup +6.0 ps, hold +3.9 ps,
+  52.7% routed utilization in a 195.75 x 142.83 um outline.
+- `bm25_unit`: the rebuild on that partition and on the RTL of 309238f is
+  under way with the flow of commit 925b081. It has run through global
+  routing; the repair stage after it, detailed routing, the ECO stage,
+  the trim round and sign-off have not finished. The last top that was signed off is the trim
+  build (RTL c548105, flow df2b1c4, the previous partition): **SIGNOFF
+  OPEN**, 26 checks passed, with slack (-2.9 ps at SS on one endpoint),
+  electrical (26 pins over the slew limit on the south `scan_in` nets) and
+  rtl open (runs/unit_trim.rst). Its figures are in the top's rows below.
 
-Port clock skew now passes (49.7 ps at SS against 50; it was 67.3 ps
-before the ECO), and routing is clean. The RTL was frozen at commit
-be7a1a5 and has changed since with the reasons that
-`doc/plan.rst` lists.
+The RTL was frozen at commit be7a1a5 and has changed since with the
+reasons that `doc/plan.rst` lists.
 
 ## Targets and results
 
-Figures are from the sign-off runs of this build: RTL of commit c548105,
-`HEAP_DEPTH` 16, the partition from an empty build with the flow of
-commit 3d3e9e1 (runs/unit_final.rst), the top with its ECO stage and
-trim round at commit df2b1c4 (runs/unit_trim.rst), unless the row says
-otherwise. Timing at both
-levels is extracted, at SS for setup and at SS, TT and FF for hold. All
-are with 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
-estimates) and the specification's uncertainty.
+Partition figures are from the sign-off run of the rebuilt partition
+(flow aa0bae1, RTL c548105 for its files). Top figures, and flat timing,
+are from the sign-off runs of the trim build (RTL c548105, `HEAP_DEPTH`
+16, the previous partition of flow 3d3e9e1, the top's ECO stage and trim
+round at commit df2b1c4), unless the row says otherwise. Bench figures
+are the same on the RTL of 309238f. Timing at both levels is extracted,
+at SS for setup and at SS, TT and FF for hold. All are with 5% OCV, 10% on
+the typical-only SRAM views (so SRAM figures are estimates) and the
+specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +7.5 ps, hold +4.2 ps | sign-off run |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +6.0 ps, hold +3.9 ps (shift, FF) | sign-off run of the rebuild |
 | clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -2.9 ps at SS on 1 endpoint (`m_axis_tready` into a clock gate enable of the root queue); hold met at SS, TT and FF in every mode | sign-off run |
 | timing in every mode, flat, extracted | no violation | setup -3.4 ps (func and bist, slow) on two port paths only, the worst on the path that misses in sign-off; hold met in every mode (+1.6 ps, fast) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 87.5 ps | `scripts/flat_timing.tcl` |
 | static IR drop, top | 2.0% | 1.81% VSS (12.7 mV at `u_part6`), 1.12% VDD, at 548.7 mW | sign-off `ir` |
-| static IR drop, partition | 1.0% | pass, with 3 mW on each SRAM | sign-off `ir` |
+| static IR drop, partition | 1.0% | 0.37% (2.6 mV), with 3 mW on each SRAM | sign-off `ir` of the rebuild |
 | clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | pass; port registers within 49.7 ps of their mean at SS | sign-off `clocks` |
-| clock tree, `bm25_part` | slew at most 60 ps at typical | pass | sign-off run |
-| data pin slew | 320 ps | partition passes; top 26 pins over at SS, up to 638.9 ps on the south `scan_in` nets | sign-off `electrical` |
+| clock tree, `bm25_part` | slew at most 60 ps at typical | 54.3 ps; port registers within 34.5 ps of their mean at SS | sign-off run of the rebuild |
+| data pin slew | 320 ps | partition passes (283.1 ps); top 26 pins over at SS, up to 638.9 ps on the south `scan_in` nets | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
 | BIST, clean run | at most 3,000 cycles | 2,570 (RTL 421edee) | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
-| partition utilization | 53% | 54.2% routed (miss) | `scripts/check_floorplan.py` on the routed partition |
-| top outline and channels | as planned | pass, 826.0 x 382.9 um | `scripts/check_floorplan.py` on the routed top |
-| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check |
+| partition utilization | 53% | 52.7% routed (54.2% before the rebuild) | `scripts/check_floorplan.py` on the rebuilt partition |
+| top outline and channels | as planned | pass, 826.0 x 382.9 um; 833.3 x 386.1 um in the rebuild's floorplan | `scripts/check_floorplan.py` on the routed top |
+| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check of the rebuild |
 | scan chains, top | 4 own, 32 brought out | 1,995 to 1,996 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
 | four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
-| SLVT share | at most 32% | 2.7% partition, 3.9% top (routed) | floorplan check |
-| power, partition workload | none set | 66.2 mW | sign-off run |
-| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,585 markers of the stock classes set aside by the command | sign-off run |
+| SLVT share | at most 32% | 2.7% partition (rebuild), 3.9% top (routed) | floorplan check |
+| power, partition workload | none set | 66.3 mW | sign-off run of the rebuild |
+| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,431 markers of the stock classes set aside by the command | sign-off run of the rebuild |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
 | routing, `bm25_unit` | clean | pass, 0 router markers | sign-off `routing` |
 | DRC, `bm25_unit` | clean | pass on 648 of the die's 3,237 windows, 0 markers judged (256,503 in the 17 stock classes set aside by the command) | sign-off `drc` |
-| gate-level runs, `bm25_part` | pass | pass | sign-off run |
+| gate-level runs, `bm25_part` | pass | pass | sign-off run of the rebuild |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
-| RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`), read in runs/unit_final.rst | sign-off `rtl` |
+| RTL against final netlist, `bm25_unit` | match | one register group differs (`g_inner_queue[5].u_queue.data_chain`), read in runs/unit_final.rst; the merge keys changed for it in 309238f, not yet checked | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 462,400 (51,108 in each partition x 8, 53,530 at the top) | routed databases of this build |
+| cells | about 231,000 | about 462,400 in the trim build (51,108 in each partition x 8, 53,530 at the top); the rebuilt partition has 50,695 | routed databases |
 
 ## What is open
 
-- The top has not been signed off. Its sign-off run of this build is
-  listed above and in `signoff/pending` row by row (runs/unit_trim.rst).
+- The top has not been signed off. The rebuilt top has run through
+  global routing; its repair stage, detailed routing, ECO stage, trim
+  round, final stage and sign-off (about five hours of runs) are next. `signoff/pending` lists the last signed-off top's misses row by
+  row (runs/unit_trim.rst), and flat timing has not run on the rebuild.
 - Setup at the top: one endpoint, the enable of a clock gate in the root
   queue (`u_root/u_queue/g_entry[3].u_entry_gate/u_icg_4/ENA`), misses
   by 2.9 ps at SS from `m_axis_tready`. The only hold buffer on the path
@@ -96,51 +98,58 @@ estimates) and the specification's uncertainty.
   read.
 - Port clock skew passes at 49.7 ps at SS, 0.3 ps inside the limit. Any
   new routing of the top can move it over again.
-- Slew at the top: the south `scan_in` ports sit on the die's south edge
-  on M7 and drive about 150 um of M7 over a lower partition to their first
-  buffer in the spine, up to 638.9 ps against 320 (26 pins at SS). The
-  driver that the specification puts on a test input, `BUFx2`, cannot
-  drive that wire within the limit. An M7 spacing rule and larger
-  drivers on the south outputs took the count from 40 pins to 26; a
-  wider wire left `RECTONLY` markers at the pins (runs/unit_trim.rst).
-  Rows for the port buffers in the south margin were tried and taken out
-  again (runs/unit_strips.rst): repair left those buffers at `BUFx2`
-  and the run's clock tree missed hold on 1,112 endpoints at global
-  route. Sizing the port buffers by script in such a rerun from the
-  floorplan is the next step and has not run.
+- Slew at the top: in the trim build the south `scan_in` ports drove
+  about 150 um of M7 over a lower partition to their first buffer in the
+  spine, up to 638.9 ps against 320 (26 pins at SS). The rebuild puts
+  each south input's own buffer on short rows in the south margin,
+  fenced by a region, and sizes it `BUFx12f`; a south output's buffer
+  stands in the spine as `BUFx6f`. The rebuild's first top, with
+  `BUFx2` margin buffers for inputs and outputs alike, was routed and
+  read up to 624.7 ps, which led to that sizing (runs/rebuild.rst). The
+  routed slews of the sized buffers have not been seen yet. An earlier
+  try of margin rows without a fence and without sizing was taken out
+  again (runs/unit_strips.rst).
 - The flow's own stage reports (`*_timing.rpt`) load the slow and fast
   corners in one session and read the port paths against another
   reference register than sign-off does: the ECO top's final report
   reads -46.0 ps and -7.7 ps where sign-off reads -8.8 ps and a met
   hold, and the trim round's report -53.6 ps and -15.6 ps. Only the
-  one-corner tables of the ECO and the trim round match sign-off.
+  one-corner tables of the ECO and the trim round match sign-off. In the
+  partition the same difference hid a hold miss: the flow read +19.1 ps
+  on `scan_in[0]` into its first flop where sign-off read -6.5 ps. The
+  partition's flow constraints now let inputs arrive 25 ps ahead of the
+  port reference, a margin taken from that one path
+  (runs/rebuild.rst).
 - The partition's ECO script (`flow/backend/eco.tcl`) is not in its
   chain: routing on the old wires left over 600,000 router markers
   (runs/part_route.rst), as the top's first ECO trial did, which is why
   the top's ECO and trim round route afresh (about 55 and 67 minutes).
-- The sign-off `rtl` check finds one register group of the top whose next
-  state differs from the RTL, `g_inner_queue[5].u_queue.data_chain`,
-  although the final and synthesised netlists are proved equal. The
-  reading so far (runs/unit_final.rst): the check's flattened RTL turns
-  key bit 1 of that queue, a constant, into a constant, where the
-  netlist's queue module keeps the register. Why only this group is
-  reported is not known, and the RTL has not been changed for it.
+- The sign-off `rtl` check of the trim build found one register group
+  of the top whose next state differs from the RTL,
+  `g_inner_queue[5].u_queue.data_chain`, where the check's flattened RTL
+  folds a constant key bit that the netlist's queue keeps in registers
+  (runs/unit_final.rst). Why only this group was reported is not known.
+  The merge nodes and queues below the root no longer carry the key bits
+  that their place in the tree fixes (RTL 309238f, 50 flops fewer); the
+  check has not run on a top built from it.
 - The sign-off `drc` ran its deck on 648 of the die's 3,237 windows, as
   the command draws them; the others have not been checked.
 - The static IR drop of the top is 1.81% on VSS against a limit of 2%,
   up from 1.18% on the first grid; VSS has 80 straps and 640 feed points,
   VDD 85 and 680.
-- The partition's routed utilization is 54.2% against the 53% that the
-  outline was sized for. `doc/plan.rst` gives the outline that this
-  routed area calls for (about 196.1 x 142.7 um); the built one has not
-  moved.
+- The partition's routed utilization is 52.7%, inside the own check's
+  half point around 53% by 0.24 points. The outline takes the 21% growth
+  that the previous routed partition showed; the rebuilt one grew 17.8%,
+  as its looser placement needed fewer buffers.
 - `make signoff` has run as one command on built databases (about 80
   minutes: the partition's run, then the top's, with the own checks
   beside them), not from an empty build. For the top after its ECO and
   after its trim round, the partition's run of the same GDS was kept and
   only the top's run and the own checks were made (`make -o signoff-part
   signoff-unit signoff-own`). In this build, flat timing was run again
-  alone after two fixes to its script (runs/unit_trim.rst).
+  alone after two fixes to its script (runs/unit_trim.rst). The rebuilt
+  partition was made with `make part-final part-abstract` and signed off
+  with `make signoff-part`; its own floorplan check was run by hand.
 - The column spine registers are clocked in every cycle after the slice
   holds a beat. Gating that load flag with the router's wait for an
   acknowledge would win back part of the power and has not been done.
@@ -173,7 +182,7 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make part-final` | partition: synthesis, floorplan, scan, power grid, placement, clock tree, routing, extraction, GDS |
 | `make unit-final` | top: partition views from the routed partition, then the same stages with eight partition instances, the ECO stage, the trim round and the final stage |
 | `make unit-eco` | top: timing tables one mode and corner a session, the ECO plan, the edits and detailed routing afresh on the routed top (in the chain to the final stage) |
-| `make unit-trim` | top: the same tables on the ECO's result, a plan of small edits (clock stages by gate, hold buffers off or enlarged, the M7 rule on the south test nets) and detailed routing afresh (in the chain to the final stage) |
+| `make unit-trim` | top: the same tables on the ECO's result, a plan of small edits (clock stages by gate, hold buffers off or enlarged) and detailed routing afresh (in the chain to the final stage) |
 | `make signoff` | both levels to GDS, then `signoff run` at both levels and the project's own checks (flat timing, scan shift, four-state reset, floorplan, bump array) side by side; `SIGNOFF_ARGS=--record` records the figures |
 | `make scan-shift` | scan shift simulation through the placed partition's chains |
 | `make model-test` | reference model self-test and cycle model |
@@ -183,7 +192,7 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 `build/` holds every result and is rebuilt by `make` from committed files.
 A stage reruns when the content of its inputs changes. Every stage runs at
-`THREADS` (8) threads except the top's detailed routing and ECO, which run
+`THREADS` (12) threads except the top's detailed routing and ECO, which run
 at `UNIT_ROUTE_THREADS` (14); both counts are part of the stages' stamps,
 since the tools repeat their results only at the same count. The four
 timing sessions of the ECO and of the trim round run side by side at 3
