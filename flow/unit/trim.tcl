@@ -164,11 +164,13 @@ puts "trim: $hold_count hold buffers"
 # runs/rebuild.rst). M1 and M2 keep the default, for pin access at the
 # buffers. The unit's own test pins stand 0.256 um apart, so a wider space
 # cannot be met at their pins, and a wider wire left RECTONLY markers on
-# M7 (runs/unit_trim.rst).
+# M7 (runs/unit_trim.rst). M6 keeps the default too: there the rule left 23
+# markers against the partitions' own M6 shapes that ten routing passes did
+# not clear (runs/rebuild.rst).
 proc south_edge {bterm} {
   expr {[[$bterm getBBox] yMin] == [[[ord::get_db_block] getDieArea] yMin]}
 }
-create_ndr -name south_test -spacing {M3 0.16 M4 0.16 M5 0.16 M6 0.16 M7 0.16}
+create_ndr -name south_test -spacing {M3 0.16 M4 0.16 M5 0.16 M7 0.16}
 set south_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
