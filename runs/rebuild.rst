@@ -304,9 +304,6 @@ IR drop, VSS / VDD         1.81% / 1.12%              1.77% / 1.55%
 power                      548.7 mW                   548.3 mW
 =========================  =========================  =========================
 
-.. image:: bm25_unit_rebuild.png
-   :width: 100%
-
 The ``rtl`` check passes on the merge keys of 309238f, and the port skew
 passes at every corner with the trim round's stages. What is still open:
 
@@ -422,16 +419,109 @@ takes one hold buffer off and adds 26 where the stages take hold away.
 The round's repairs found 261 pins over 300 ps on 34 nets (the south test
 nets among them, which take the spacing rule), split five scan enable
 nets of 91 to 126 loads by groups, and gave 16 clock sinks on 7 nets a
-buffer. Its detailed routing read 20,658 markers after the first pass,
-against 14,286 in the trim round of the top above, and was stopped there
-to end the session's runs; whether the spacing rule on M3 to M7 routes
-clean is not known yet.
+buffer.
 
-Not yet run
------------
+Trim round and sign-off of the top of RTL de7675f
+--------------------------------------------------
 
-The top of RTL de7675f has not been routed to the end or signed off: its
-trim round, the final stage and the sign-off run are next (``make
-unit-final``, then ``make -o signoff-part signoff-unit signoff-own
-SIGNOFF_ARGS=--record``). The trim round's clock slew repair and its
-spacing rule on M3 to M7 have not been routed on any top.
+The round's first detailed routing, with the spacing rule on M3 to M7,
+came down to 23 markers after its fourth pass and stayed there through
+the eleventh, all on M6 and all between a south test net and a
+partition's own M6 shapes::
+
+  violation type: Metal Spacing
+        srcs: inst:u_part2 net:scan_out[12]
+        bbox = (423.7870, 113.9840) - (423.7920, 114.0160) on Layer M6
+
+It was stopped, and the rule was taken off M6 (commit f24b1ed). M6 is
+where the partitions carry their supply pins and their obstruction. The
+second routing took 92 minutes: 21,229 markers
+after the first pass, then 2,741, 1,533, 39, 12, 12 and 4, and the last 4
+stayed through all 30 passes. They are on ``scan_out[12]`` again. The
+net runs down the west edge of ``u_part2`` on two M7 tracks inside the
+partition's 2.16 um margin (x = 423.376 and 423.760 um) and jogs between
+them on M6 at y = 75.728 and 110.672 um. The jog's end lies 5 nm short of
+the spacing that the partition's M6 obstruction at x = 423.792 um needs.
+The sign-off ``routing`` check finds the same four::
+
+  fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt:
+    inst:u_part2 and scan_out[12] at 423.789 110.672 um,
+    inst:u_part2 and scan_out[12] at 423.789 75.728 um
+
+The round's other work behaved as planned. The sign-off run reads port
+skew of 27.6 ps at SS against the plan's 27.7, and no clock pin over the
+60 ps slew limit at TT (47.3 ps at worst, was 153.8 ps on the top above).
+
+One scan enable net, ``net5891`` (111 loads behind the ``BUFx24``
+``load_slew5896``), crossed the 320 ps limit at FF after the round's
+routing. The flow's extraction read 253.3 ps on it on the ECO's result,
+under the round's 300 ps target, so the round left it alone, and 335.3 ps
+on the final result. Sign-off reads 312.6 ps at SS, 317.6 at TT and
+335.5 at FF on ``u_root/stage_data[16]$_DFF_P_/SE``, 17 pins over at FF.
+The other five scan enable nets of 91 to 126 loads, which the round split
+into groups, pass.
+
+The sign-off run of this top, with the partition's run of the same GDS
+kept::
+
+   SIGNOFF FAIL bm25_unit (not signed off): 26 passed; failed: levels; open: routing, electrical
+
+=========================  =========================  =========================
+check                      top above (RTL 309238f)    RTL de7675f
+=========================  =========================  =========================
+setup, SS                  -28.1 ps, 56 endpoints     +9.0 ps
+hold                       -25.8 ps at FF             +1.4 ps at FF
+port skew, SS / TT / FF    37.4 / 40.4 / 41.7 ps      27.6 / 20.5 / 17.6 ps
+clock slew, TT             14 pins over 60 ps         47.3 ps
+data slew over 320 ps      5 pins at SS               17 pins at FF only
+routing                    pass                       4 markers
+drc, lvs                   pass (656 of 3,276)        pass (656 of 3,276)
+IR drop, VSS / VDD         1.77% / 1.55%              1.77% / 1.55%
+power                      548.3 mW                   548.6 mW
+=========================  =========================  =========================
+
+.. image:: bm25_unit_rebuild.png
+   :width: 100%
+
+The picture is the top of RTL de7675f after its trim round. ``levels`` failed because the partition's sign-off record predates the
+RTL change of de7675f::
+
+   fail bm25_part: build/signoff/bm25_part/report.json says PASS, but changed since: rtl/result_queue.sv
+
+The partition's sign-off reads every RTL file, the unit's included,
+because its bench files do. The partition's run was repeated alone on the
+same GDS (``make signoff-part SIGNOFF_ARGS=--record``) and passed again::
+
+   SIGNOFF PASS bm25_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+and the top's ``levels`` check, run alone (``signoff run
+signoff/bm25_unit.toml --only levels``), then passed. The top's full run
+has not been repeated after it.
+
+Flat timing on this top reads -3.7 ps of setup at the slow corner in func
+and bist on 9 endpoints and -3.8 ps of hold at the fast corner in every
+mode, against -30.7 and -25.5 ps on the top above. Eight of the setup
+endpoints are inside ``u_part6`` (``g_lane[1].u_lane.skid_count[0]`` into
+``u_intake`` entries) and one is a BIST status path from ``u_part5`` into
+``u_root/stage_data[51]``. The hold misses are inside ``u_part6``, the
+worst the collar's write data into the SRAM of ``g_bank[4]``. The
+partition alone keeps +6.0 ps of setup and +3.9 ps of hold, so flat
+timing reads these paths about 10 ps worse than the partition's own run.
+The SRAM paths keep 147.0 ps. The scan shift simulation, the four-state
+reset run, the floorplan checks at both levels and the bump array check
+pass.
+
+Open after this run
+-------------------
+
+- ``routing``: the four markers on ``scan_out[12]``. The next trim round
+  needs a way for the router to keep the rule's nets clear of the
+  partitions' margins, or a second routing pass on the nets that keep
+  markers. Neither has been tried.
+- ``flat_timing``: 3.7 ps of setup and 3.8 ps of hold inside the
+  partitions. The partition's own repair needs that much more margin,
+  which rebuilds both levels.
+- ``electrical``: ``net5891`` at FF. The round's slew repair reads the
+  ECO's extraction, and the round's own routing raised this net's slew by
+  82 ps. Splitting every scan enable net of more than 90 loads, as the
+  round did for five of them, would cover it; not yet done.

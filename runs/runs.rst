@@ -261,3 +261,23 @@ counts the router's markers after detailed routing.
      - 0
      - 0 (ECO's routing)
      - 833.3 x 386.1 um
+   * - :doc:`rebuild`
+     - ``bm25_unit``
+     - de7675f
+     - trim round with the spacing rule on M3 to M7 (flow d2d71ab); detailed routing stopped after 11 passes at 23 markers, all on M6 between south test nets and the partitions' M6 shapes
+     - not timed
+     - 
+     - 
+     - 0
+     - 23 (stopped)
+     - 833.3 x 386.1 um
+   * - :doc:`rebuild`
+     - ``bm25_unit``
+     - de7675f
+     - trim round with the spacing rule on M3, M4, M5 and M7 (flow f24b1ed), final stage and sign-off: open on routing and electrical, failed on levels (partition record older than the RTL)
+     - +9.0 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 4 (30 passes)
+     - 833.3 x 386.1 um

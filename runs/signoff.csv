@@ -19,16 +19,16 @@ bm25_unit,bench_bist_cycles,2570
 bm25_unit,bench_posting_latency_cycles,15
 bm25_unit,bench_postings_per_cycle,14.35
 bm25_unit,bench_scan_cycles,8261
-bm25_unit,cell_area_um2,8258.27
+bm25_unit,cell_area_um2,8187.85
 bm25_unit,core_area_um2,319119
 bm25_unit,die_area_um2,321748
 bm25_unit,excepted_endpoints,170
 bm25_unit,exceptions,18
-bm25_unit,hold_slack_ns,-0.025763
+bm25_unit,hold_slack_ns,0.001382
 bm25_unit,max_delays_ns,1
 bm25_unit,period_ns,1
-bm25_unit,power_mw,548.256
-bm25_unit,setup_slack_ns,-0.028095
-bm25_unit,synth_cells,27843
+bm25_unit,power_mw,548.558
+bm25_unit,setup_slack_ns,0.008953
+bm25_unit,synth_cells,27842
 bm25_unit,timed_endpoints,58962
-bm25_unit,wire_length_um,886483
+bm25_unit,wire_length_um,880955

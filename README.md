@@ -13,26 +13,25 @@ all.
 
 ![bm25_unit rebuilt and routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
 
-**Status: the partition is signed off, the top is not.** Both levels were
-rebuilt from synthesis for the partition's routed utilization, the slew
-of the south test inputs and the top's `rtl` check (runs/rebuild.rst).
-The rebuilt top has been routed and signed off once: **SIGNOFF OPEN**,
-26 checks passed, with slack, clocks and electrical open. The `rtl` check
-and port clock skew now pass. A further top, on the RTL of de7675f whose
-result queue no longer takes `m_axis_tready` into its data selects, has
-run through detailed routing and the ECO stage: the one-corner tables on
-its routed result meet setup (+9.2 ps at SS) and hold (+0.7 ps at SS,
-+1.8 ps at FF and in shift) in every table. Its trim round, final stage
-and sign-off run are next (runs/rebuild.rst).
+**Status: the partition is signed off, the top is not.** The top on the
+RTL of de7675f has been routed through its ECO and trim round and signed
+off once: **SIGNOFF FAIL**, 26 checks passed, open on `routing` and
+`electrical`, and failed on `levels` because the partition's sign-off
+record was older than the RTL of de7675f. The partition's run, repeated
+on the same GDS, passes again, and `levels` alone then passes. Setup,
+hold, clock slew and port skew now pass in every mode and corner
+(runs/rebuild.rst). The project's flat timing across both levels misses
+by under 4 ps inside `u_part6`.
 
 - `bm25_part`, rebuilt with the flow of commit aa0bae1 (RTL unchanged
   since c548105): **SIGNOFF PASS**, 27 checks, setup +6.0 ps, hold +3.9 ps,
   52.7% routed utilization in a 195.75 x 142.83 um outline.
-- `bm25_unit`, rebuilt on that partition and on the RTL of 309238f, with
-  the flow of commit f0a512e up to the ECO stage and the trim round of
-  d05b905: **SIGNOFF OPEN**, setup -28.1 ps at SS on 56 endpoints, hold
-  -25.8 ps at FF on 6 endpoints in `u_root`, 14 clock sinks over the
-  clock slew limit at TT and 5 data pins over the slew limit at SS.
+- `bm25_unit`, on that partition and on the RTL of de7675f, with the flow
+  of commit f24b1ed: **SIGNOFF FAIL** (`levels`, above), setup +9.0 ps
+  at SS, hold +1.4 ps at FF, port skew 27.6 ps at SS, clock slew 47.3 ps
+  at TT. Open: four router markers on `scan_out[12]` (M6, against
+  `u_part2`'s obstruction) and 17 scan enable pins on one net over the
+  slew limit at FF (335.5 ps).
 
 The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
@@ -41,9 +40,8 @@ reasons that `doc/plan.rst` lists.
 
 Partition figures are from the sign-off run of the rebuilt partition
 (flow aa0bae1, RTL c548105 for its files). Top figures, and flat timing,
-are from the sign-off runs of the rebuilt top (RTL 309238f, flow f0a512e
-to the ECO stage, trim round d05b905), unless the row says otherwise.
-Bench figures are the same on the RTL of de7675f. Timing at both levels
+are from the sign-off runs of the top on the RTL of de7675f (flow
+f24b1ed, trim round included), unless the row says otherwise. Timing at both levels
 is extracted, at SS for setup and at SS, TT and FF for hold. All are with
 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
 estimates) and the specification's uncertainty.
@@ -51,14 +49,14 @@ estimates) and the specification's uncertainty.
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +6.0 ps, hold +3.9 ps (shift, FF) | sign-off run of the rebuild |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -28.1 ps at SS on 56 endpoints (32 from `m_axis_tready` into the root queue, 22 from `s_axis_tdata` into `u_slice`); hold -25.8 ps at FF on 6 endpoints in `u_root` | sign-off run |
-| timing in every mode, flat, extracted | no violation | setup -30.7 ps (func and bist, slow), hold -25.5 ps (fast, every mode) | `scripts/flat_timing.tcl` on the same databases |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup +9.0 ps at SS (`s_axis_tdata[410]` into `u_slice`), hold +1.4 ps at FF, in every mode | sign-off `slack` |
+| timing in every mode, flat, extracted | no violation | setup -3.7 ps (func and bist, slow, 9 endpoints, 8 inside `u_part6`), hold -3.8 ps (fast, every mode, inside `u_part6`) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 147.0 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.3 mW | sign-off `ir` |
+| static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.6 mW | sign-off `ir` |
 | static IR drop, partition | 1.0% | 0.37% (2.6 mV), with 3 mW on each SRAM | sign-off `ir` of the rebuild |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 14 sinks over 60 ps, up to 153.8 ps at `u_status/mbist_done`; port registers within 37.4 ps of their mean at SS, 40.4 at TT, 41.7 at FF | sign-off `clocks` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 47.3 ps; port registers within 27.6 ps of their mean at SS, 20.5 at TT, 17.6 at FF | sign-off `clocks` |
 | clock tree, `bm25_part` | slew at most 60 ps at typical | 54.3 ps; port registers within 34.5 ps of their mean at SS | sign-off run of the rebuild |
-| data pin slew | 320 ps | partition passes (283.1 ps); top 5 pins over at SS, up to 424.8 ps on south `scan_in` nets | sign-off `electrical` |
+| data pin slew | 320 ps | partition passes (283.1 ps); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
@@ -73,49 +71,42 @@ estimates) and the specification's uncertainty.
 | power, partition workload | none set | 66.3 mW | sign-off run of the rebuild |
 | DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,431 markers of the stock classes set aside by the command | sign-off run of the rebuild |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
-| routing, `bm25_unit` | clean | pass, 0 router markers | sign-off `routing` |
-| DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,756 in the 17 stock classes set aside by the command) | sign-off `drc` |
+| routing, `bm25_unit` | clean | 4 markers on `scan_out[12]` (M6 spacing and end of line against `u_part2`) | sign-off `routing` |
+| DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,451 in the 16 stock classes set aside by the command) | sign-off `drc` |
 | gate-level runs, `bm25_part` | pass | pass | sign-off run of the rebuild |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | pass | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 459,000 (50,695 in each partition x 8, 53,379 at the top) | routed databases |
+| cells | about 231,000 | about 458,000 (50,695 in each partition x 8, 52,391 at the top) | routed databases |
 
 ## What is open
 
 - The top has not been signed off. Its sign-off run reads SIGNOFF OPEN,
   and `signoff/pending` lists each miss (runs/rebuild.rst).
-- Setup at the top: 32 endpoints from `m_axis_tready` into the root
-  queue's data registers (-28.1 ps), which the port reached through a
-  tree of buffers into every data select, 22 from `s_axis_tdata` into
-  `u_slice` (-12.9 ps at worst), and two internal paths, one of them a BIST
-  status bit (`u_part0/mbist_fail[8]` into `u_root/stage_data[8]`, -24.3
-  ps) that is static in the functional mode and is timed. The RTL of
-  de7675f takes the port out of the queue's data selects. On its top,
-  `m_axis_tready` reaches 14 of 92 failing endpoints before the ECO
-  (-28.2 ps at SS, one-corner tables of the slew stage) and no data
-  register, and after the ECO the tables meet setup with +9.2 ps. 22 of
-  those endpoints start at partition BIST status pins, which are static
-  in the functional mode but timed (runs/rebuild.rst).
-- Hold at the top: six endpoints in `u_root` at FF, the worst
-  `u_root/drop` into `u_root/node_credit[1]` (-25.8 ps), which the trim
-  round's plan found short of hold without setup room for buffers at SS.
-- Clock slew at the top: 14 sinks over 60 ps at TT, up to 153.8 ps. Five
-  registers hang 120 to 145 um from a long-wire buffer of the trunk, and
-  the rest on two feeders of the tree stage, delay chains and leaf nets.
-  The trim round now gives such sinks a buffer at their centre (commit
-  c7fc6e3); that has not been routed yet.
-- Data slew at the top: four south `scan_in` nets from their port buffers
-  ran about 150 um of M3 up a channel on adjacent tracks, where the M7
-  spacing rule of the trim round did not apply, up to 424.8 ps; and one
-  net in `u_root` (322.5 ps) behind a repair buffer that the round placed
-  beside its driver instead of on the way. The round now sets the rule on
-  M3 to M7 and places such buffers halfway (commits c7fc6e3 and d2d71ab),
-  not yet routed.
-- The trim round's clock stages took port clock skew to 37.4 ps at SS
-  (limit 50): `u_reset/rst_n_stage`, which the tree stage leaves on a net
-  of the trunk, now has four `BUFx2` ahead of its clock pin. The tree
-  stage still hangs it there.
+- Routing at the top: four router markers on `scan_out[12]`, where its M7
+  route along the west edge of `u_part2` jogs on M6 to within 5 nm of the
+  spacing that the partition's M6 obstruction needs. The trim round's
+  spacing rule on the south test nets makes the router detour there; 30
+  passes did not clear it. With the rule on M6 as well, 23 such markers
+  stayed (runs/rebuild.rst). No fix has been routed.
+- Data slew at the top: the scan enable net `net5891` (111 loads behind a
+  `BUFx24`) reads 335.5 ps at FF, 17 pins over the 320 ps limit. The flow
+  read 253.3 ps on it before the trim round's routing, so the round's
+  repair left it alone.
+- Flat timing misses by 3.7 ps of setup (9 endpoints, 8 inside `u_part6`
+  and one BIST status path from `u_part5` into `u_root/stage_data`) and by
+  3.8 ps of hold inside `u_part6` at the bank SRAM's write data, where the
+  partition alone keeps +6.0 and +3.9 ps. Flat timing reads these paths
+  about 10 ps worse than the partition's own run. Closing them needs more
+  margin in the partition's own repair, which rebuilds both levels.
+- The trim round's clock stages keep port clock skew at 27.6 ps at SS
+  (limit 50). `u_reset/rst_n_stage`, which the tree stage leaves on a net
+  of the trunk, has four `BUFx2` ahead of its clock pin from the round;
+  the tree stage still hangs it there.
+- 22 setup endpoints of the ECO stage's first tables start at partition
+  BIST status pins, which are static in the functional mode and are timed.
+  The ECO repaired them. Cutting them would need an assertion in the
+  partition RTL behind a functional-mode exception; neither exists.
 - The flow's own stage reports (`*_timing.rpt`) load the slow and fast
   corners in one session and read the port paths against another
   reference register than sign-off does. Only the one-corner tables of
@@ -136,10 +127,15 @@ estimates) and the specification's uncertainty.
   half point around 53% by 0.24 points.
 - `make signoff` has run as one command on built databases, not from an
   empty build. The rebuilt partition was made with `make part-final
-  part-abstract` and signed off with `make signoff-part`; the rebuilt top
-  was made with `make unit-final` and signed off with `make -o
-  signoff-part signoff-unit signoff-own SIGNOFF_ARGS=--record`, keeping
-  the partition's run of the same GDS.
+  part-abstract` and signed off with `make signoff-part`; the top was
+  made with `make unit-final` and signed off with `make -o signoff-part
+  signoff-unit signoff-own SIGNOFF_ARGS=--record`, keeping the
+  partition's run of the same GDS. That run failed `levels`, since the
+  partition's record was older than the RTL change of de7675f, which the
+  partition's bench files read. The partition's run was then repeated
+  alone with `make signoff-part SIGNOFF_ARGS=--record` (SIGNOFF PASS, 27
+  checks), and `signoff run signoff/bm25_unit.toml --only levels` then
+  passed. The top's full run has not been repeated since.
 - The top's repair stage after global routing logs a failed repair step
   and goes on (`flow/unit/reroute.tcl`), so a tool error there shows only
   in its log and in the next stage's figures.
