@@ -81,8 +81,10 @@ estimates) and the specification's uncertainty.
 
 ## What is open
 
-- The top has not been signed off. Its sign-off run reads SIGNOFF OPEN,
-  and `signoff/pending` lists each miss (runs/rebuild.rst).
+- The top has not been signed off. Its sign-off run reads SIGNOFF FAIL,
+  on `levels` (the partition's older record, since repeated) with
+  `routing` and `electrical` open, and `signoff/pending` lists each miss
+  (runs/rebuild.rst).
 - Routing at the top: four router markers on `scan_out[12]`, where its M7
   route along the west edge of `u_part2` jogs on M6 to within 5 nm of the
   spacing that the partition's M6 obstruction needs. The trim round's
@@ -99,10 +101,10 @@ estimates) and the specification's uncertainty.
   partition alone keeps +6.0 and +3.9 ps. Flat timing reads these paths
   about 10 ps worse than the partition's own run. Closing them needs more
   margin in the partition's own repair, which rebuilds both levels.
-- The trim round's clock stages keep port clock skew at 27.6 ps at SS
-  (limit 50). `u_reset/rst_n_stage`, which the tree stage leaves on a net
-  of the trunk, has four `BUFx2` ahead of its clock pin from the round;
-  the tree stage still hangs it there.
+- Port clock skew (27.6 ps at SS, limit 50) rests on the clock stages of
+  the ECO and the trim round. On the top of RTL 309238f the tree stage
+  left `u_reset/rst_n_stage` on a net of the trunk, and the tree stage is
+  unchanged.
 - 22 setup endpoints of the ECO stage's first tables start at partition
   BIST status pins, which are static in the functional mode and are timed.
   The ECO repaired them. Cutting them would need an assertion in the
