@@ -63,6 +63,35 @@ foreach name $slew_pins {
 }
 puts "trim: [llength $slew_pins] pins over $::env(LEVEL_SLEW_TARGET) ps on [llength $slew_nets] nets"
 
+# scan enable nets of many loads
+# The round's own routing adds slew that the ECO's extraction does not show.
+# A scan enable net of 111 loads behind a BUFx24 read 253.3 ps on the ECO's
+# extraction and 335.5 ps at FF in sign-off after the round
+# (runs/rebuild.rst). Such nets are split whatever their slew reads here.
+# Scan enable is timed only in shift, at 100 MHz, so the extra stage costs
+# no functional path.
+set enable_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $slew_nets [$net getName]] >= 0} {
+    continue
+  }
+  set loads 0
+  set enables 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr enables
+      }
+    }
+  }
+  if {$loads > 90 && $enables >= 0.9 * $loads} {
+    lappend slew_nets [$net getName]
+    incr enable_nets
+  }
+}
+puts "trim: $enable_nets scan enable nets of over 90 loads added"
+
 # clock sinks over the clock slew target
 # Sign-off allows 60 ps at the clock pins at TT. On the rebuilt top a
 # long-wire buffer of the trunk drove five registers 120 to 145 um away
@@ -359,6 +388,51 @@ detailed_route \
   -drc_report_iter_step 4 \
   -droute_end_iter 30 \
   -verbose 1
+
+# second pass on the nets with markers
+# The spacing rule can push a south test net into a detour that ends short
+# of a partition's obstruction, as scan_out[12] did at the west edge of
+# u_part2 with four markers that 30 passes kept (runs/rebuild.rst). Such
+# nets lose the rule and are routed again on the same guides.
+set marker_lines {}
+if {[file exists $build/5_5_trim_drc.rpt]} {
+  set report [open $build/5_5_trim_drc.rpt]
+  set marker_lines [split [read $report] \n]
+  close $report
+}
+set marker_nets {}
+foreach line $marker_lines {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {[regexp {^net:(.+)$} $source -> name] && [lsearch -exact $marker_nets $name] < 0} {
+      lappend marker_nets $name
+    }
+  }
+}
+set rerouted 0
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "trim: $name routed again without the spacing rule"
+  incr rerouted
+}
+if {$rerouted > 0} {
+  write_db $build/5_5_trim_first.odb
+  detailed_route \
+    -output_drc $build/5_5_trim_drc_second.rpt \
+    -drc_report_iter_step 4 \
+    -droute_end_iter 30 \
+    -verbose 1
+}
+puts "trim: $rerouted nets with markers routed again"
 
 write_db $build/5_5_trim.odb
 
