@@ -63,9 +63,7 @@ set_input_delay {*}$outside -min 0 $bist_in
 set_output_delay {*}$outside -max 400 $bist_out
 set_output_delay {*}$outside -min 0 $bist_out
 
-# mbist_sel is set before a status read and then held, and the BIST status
-# holds from mbist_done until the next start or reset.
-set_false_path -from [get_ports {mbist_sel[*]}]
+# The BIST status holds from mbist_done until the next start or reset.
 set_false_path -to $bist_out
 
 # mbist_start is asynchronous and enters through a two-flop synchronizer.
@@ -76,8 +74,11 @@ set_input_delay -clock clk 0 [get_ports mbist_start]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports mbist_start]
 set_false_path -hold -from [get_ports mbist_start]
 
-# mbist_mode changes only while the unit is idle, and mbist_start may rise
-# no sooner than four cycles after it. It reaches the collars directly and
-# the mode synchronizers, so its delay is bounded to four periods.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports mbist_mode]
-set_false_path -hold -from [get_ports mbist_mode]
+# mbist_mode and mbist_sel are asynchronous as well. mbist_mode enters the
+# reset block's two-flop synchronizer, and the partitions take its level
+# from registers, so only its first stage is bounded here. mbist_sel has no
+# synchronizer, and its bound to the selected fail bit's register makes
+# mbist_sel_fail valid from the third edge after a change.
+set_input_delay -clock clk 0 [get_ports {mbist_mode mbist_sel[*]}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {mbist_mode mbist_sel[*]}]
+set_false_path -hold -from [get_ports {mbist_mode mbist_sel[*]}]

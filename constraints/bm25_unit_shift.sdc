@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Mode pins
 # Every scan flop takes its scan input and every clock gate is forced on.
 set_case_analysis 1 [get_ports scan_en]
-# The collars stay on the functional side during shift.
+# mbist_mode is low during shift. The partitions' mode pins come from
+# scan registers, so they follow the shifted data and stay timed.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # Port groups

@@ -68,7 +68,8 @@
       "+test=reset",
       "+test=bist",
       "+test=bist_fault",
-      "+test=bist_abort"
+      "+test=bist_abort",
+      "+test=reset_entry"
     ],
     "timescale": "1ns/1ps"
   },

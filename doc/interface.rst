@@ -45,9 +45,9 @@ port                    dir  width  edge   function
 ``scan_en``             in   1      south  scan shift enable
 ``scan_in``             in   36     south  [3:0] unit chains, [4N+7:4N+4] chains of ``u_partN``
 ``scan_out``            out  36     south  same mapping as ``scan_in``
-``mbist_mode``          in   1      south  static; selects the memory BIST side of every collar
+``mbist_mode``          in   1      south  asynchronous; memory BIST mode (Memory BIST)
 ``mbist_start``         in   1      south  asynchronous; a rising edge starts a BIST run
-``mbist_sel``           in   7      south  static; macro index for ``mbist_sel_fail``
+``mbist_sel``           in   7      south  asynchronous; macro index for ``mbist_sel_fail``
 ``mbist_done``          out  1      south  every macro has finished its run
 ``mbist_fail``          out  1      south  some macro failed
 ``mbist_sel_fail``      out  1      south  fail bit of macro ``mbist_sel``
@@ -116,17 +116,24 @@ Configuration state
 =================  ===========  ============  ===============  =========================================
 state              size         after reset   after BIST       written by
 =================  ===========  ============  ===============  =========================================
-weight table       256 x 64     not cleared   test data        weight write, into both lanes of every partition
+weight table       256 x 64     kept (1)      zero (2)         weight write, into both lanes of every partition
 IDF table          32 x 16      zero          zero             IDF write
 window base        32           zero          zero             base write
 BIST status        80 + 1       zero          the run's        a BIST run
 =================  ===========  ============  ===============  =========================================
 
-The weight tables are not cleared by reset and are overwritten by BIST, so
-they must be loaded after each reset and after each BIST run before postings
-are scored. Reading an unloaded word gives an undefined weight. The IDF
-table and window base are cleared while ``mbist_mode`` is high, because the
-router is held in reset then.
+(1) Kept, except a word whose weight write had not been carried out when
+the reset took effect, which is undefined until written again; undefined
+after power-up. (2) Zero after a complete run, undefined after a run cut
+short.
+
+The weight tables must be loaded after power-up and after each BIST run
+before postings are scored. Reading an unloaded word gives an undefined
+weight. Every weight write accepted before a window end has been carried
+out by the time that window's first result beat appears, since the router
+issues a window end only once every earlier command has been acknowledged.
+The IDF table and window base are cleared while ``mbist_mode`` is high,
+because the router is held in reset then.
 
 Results
 -------
@@ -150,7 +157,9 @@ returns window base + 0 to window base + ``HEAP_DEPTH`` - 1, each with score 0.
 All accumulators are zero again once the packet has been sent.
 
 A status read returns a packet of two beats with ``m_axis_tuser`` = 1 and
-``m_axis_tlast`` on the second.
+``m_axis_tlast`` on the second. With no packet ahead of it and
+``m_axis_tready`` high, its first beat is taken at the sixth rising edge
+after the read's acceptance.
 
 ======  ===============  =============================================
 beat    bits             meaning
@@ -187,16 +196,21 @@ weight write directly behind postings        every posting accepted before the w
                                              with the old table, every one after it with the new
 window end directly behind postings          every posting accepted before the window end
                                              counts in that window
-postings behind a window end                 held (``s_axis_tready`` low) until the window's
-                                             scan has finished and every partition has
-                                             acknowledged; they count in the next window
+postings behind a window end                 held in the register slice, which takes up to
+                                             two beats behind the window end
+                                             (``s_axis_tready`` low once it is full), until
+                                             the window's scan has finished and every
+                                             partition has acknowledged; they count in the
+                                             next window
 base write while a merge runs                the running window keeps the base in force when
                                              its window end was accepted; the new base applies
                                              to the next window end
-window end behind a window end               held until the first window's last result beat
-                                             has left ``m_axis``
-status read behind a window end              held until the window's last result beat has
-                                             left; the status packet follows it
+window end behind a window end               held in the register slice, as above, until
+                                             the first window's last result beat has left
+                                             ``m_axis``
+status read behind a window end              held in the register slice, as above, until
+                                             the window's last result beat has left; the
+                                             status packet follows it
 window end behind a status read              its results follow the status packet
 ``m_axis_tready`` low                        the beat on ``m_axis`` is held unchanged; nothing
                                              is lost or repeated
@@ -216,8 +230,10 @@ postings a cycle, uniform doc IDs       at least 14 postings accepted over the c
                                                     first to the last posting beat
 posting latency, no conflict            at most 15  cycles from the beat's acceptance to the
                                                     cycle in which its bank write is issued
-window end to last result beat          at most     cycles from the window end's acceptance
-                                        8,400       to the last beat, ``m_axis_tready`` high
+window end to last result beat          at most     cycles from the window end's acceptance,
+                                        8,400       or from the last beat of the packet ahead
+                                                    of it where that is later, to the last
+                                                    beat, ``m_axis_tready`` high
 BIST run, clean                         at most     cycles from the rising edge of
                                         3,000       ``mbist_start`` to ``mbist_done``
 ======================================  ==========  =======================================
@@ -229,38 +245,60 @@ Reset
 ``RESET_CYCLES`` (8) cycles of ``clk``. The unit registers it twice and each
 partition twice again. Reset clears all control state, credits, queues,
 heaps, merge nodes, the IDF table, the window base and the BIST status, but
-not the weight tables. ``s_axis_tready`` and ``m_axis_tvalid`` are low during
-reset. After reset each partition writes zero to every accumulator word (256
+not the weight tables, and it stops a BIST run in progress.
+
+Counting rising edges of ``clk`` from the first that samples ``rst_n`` low,
+``s_axis_tready`` is low from the third edge, so beats are taken at the first
+two at most, and ``m_axis_tvalid`` is low from the fourth, so a result beat
+may still be taken at the third. Beats taken at those edges are lost with
+the open window, and a result packet in progress may end without ``tlast``.
+
+After reset each partition writes zero to every accumulator word (256
 cycles) and then acknowledges; ``s_axis_tready`` rises only after all eight
-have done so. A reset in mid-traffic loses the open window and any result
-packet in progress, which may end without ``tlast``.
+have done so, within 270 cycles of the first edge that samples ``rst_n``
+high.
 
 Memory BIST
 -----------
 
-``mbist_mode`` is raised while the unit is idle and held for the whole test.
-While it is high, seen through a two-flop synchronizer, the functional logic
-of the router, the partitions and the merge tree is held in reset and the
-stream is stalled, but BIST logic and BIST status are not. A window that is
-open when ``mbist_mode`` rises is lost, and a result packet in progress may
-end without ``tlast``.
+``mbist_mode`` may rise at any time and is held for the whole test; it must
+stay high for at least 8 cycles and low for at least 8 cycles. The unit
+synchronizes it once, in two flops. The router, the merge tree and the BIST
+start take that level directly, and every partition takes it through one
+register, as it takes ``rst_n``, so all eight see each change at the same
+edge. While it is high the collars select their BIST side and the functional
+logic of the router, the partitions and the merge tree is held in reset, but
+BIST logic and BIST status are not. Counting edges from the first that
+samples ``mbist_mode`` high, ``s_axis_tready`` is low from the fourth and
+``m_axis_tvalid`` from the fifth, and the macros take their BIST side's
+enable and address from the fourth. A macro may therefore still take a
+functional access at the first three edges. In the same way, after
+``mbist_mode`` falls, the macros take their functional side from the fourth
+edge that samples it low, so a run cut short may make BIST operations at the
+first three. A window that is open when ``mbist_mode``
+rises is lost, and a result packet in progress may end without ``tlast``.
 
 A rising edge of ``mbist_start`` with ``mbist_mode`` high starts March C-
 (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0; all-zero and all-one words) on all 80
-macros at once. A new rising edge restarts the run and clears the status.
-``mbist_start`` must stay high for at least three cycles, and rise at least
-four cycles after ``mbist_mode``. ``mbist_done`` rises when every macro has
+macros at once. ``mbist_start`` must stay high for at least three cycles,
+stay low for at least three cycles between pulses, and rise at least four
+cycles after ``mbist_mode``. ``mbist_done`` rises when every macro has
 finished, and ``mbist_fail`` when any read compared wrong. Both, and the 80
-fail bits, hold until the next start or reset. A run cut short by
+fail bits, hold until the next start or reset. A new rising edge restarts
+the run and clears the status: ``mbist_done`` and ``mbist_fail`` fall within
+8 cycles of the rising edge, and a run that ends in those cycles may raise
+``mbist_done`` until then. A reset stops a run in progress, and
+``mbist_done`` stays low until the next start. A run cut short by
 ``mbist_mode`` falling never sets ``mbist_done``, and its fail bits are not
-meaningful. ``mbist_sel_fail`` shows the
-fail bit of macro ``mbist_sel`` (0 for an index of 80 or more), and a status
-read returns all of them.
+meaningful. ``mbist_sel_fail`` shows the fail bit of macro ``mbist_sel`` (0
+for an index of 80 or more) from the third rising edge after ``mbist_sel``
+changes, and a status read returns all of them.
 
 When ``mbist_mode`` falls, each partition writes zero to every accumulator
 word through the functional side of its collars and acknowledges, as after
-reset. ``s_axis_tready`` rises only after all eight have done so. The weight
-tables then hold BIST data and must be loaded again.
+reset. ``s_axis_tready`` rises only after all eight have done so, within 273
+cycles of the first edge that samples ``mbist_mode`` low. The weight tables
+then hold zero after a complete run and must be loaded again.
 
 Partition ports
 ---------------
@@ -289,7 +327,9 @@ port               dir  width  function
 ``scan_en``        in   1
 ``scan_in``        in   4
 ``scan_out``       out  4
-``mbist_mode``     in   1      static collar select, as at the unit
+``mbist_mode``     in   1      collar select and functional reset; in the unit, the registered copy
+                                  of its synchronized ``mbist_mode``, passed through the partition's
+                                  own two-flop synchronizer
 ``mbist_start``    in   1      one-cycle start pulse, already synchronized by the unit
 ``mbist_done``     out  1
 ``mbist_fail``     out  10     fail bit of macro *j*

@@ -205,7 +205,8 @@ There is one clock, ``clk``, at 1.0 GHz. It enters the top at the middle of
 the south edge, between columns 1 and 2, so that the tree reaches the west
 stream registers and the east result registers over about the same distance.
 Port budgets count from the mean clock arrival at the registers, and the
-registers on port paths must lie within 30 ps of it.
+registers on port paths must lie within 50 ps of it at every corner, the
+limit that sign-off holds each level to.
 
 ======  ========  ======================================  ===========================================
 mode    period    case analysis                           what is timed
@@ -214,6 +215,11 @@ func    1.0 ns    ``scan_en`` = 0, ``mbist_mode`` = 0     the scoring datapath, 
 shift   10 ns     ``scan_en`` = 1, ``mbist_mode`` = 0     scan chains at 100 MHz
 bist    1.0 ns    ``scan_en`` = 0, ``mbist_mode`` = 1     BIST engines through the collars into the macros
 ======  ========  ======================================  ===========================================
+
+The partition's sign-off holds ``mbist_mode`` as the table gives. The top
+holds it only in ``shift``: in ``func`` and ``bist`` its one load is the
+reset block's synchronizer, and the partitions take the mode from
+registers, so both sides of every collar are timed there.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 5% on-chip variation on cells and nets, 10% on the typical-only

@@ -1,12 +1,14 @@
 // Two-entry register slice with a registered ready.
 // The head entry drives the router straight from its flops, and a beat
 // that arrives while the head is held waits in the skid entry. Ready
-// falls when the skid entry fills or the unit is closed.
+// falls when the skid entry fills or the unit is closed, and at the edge at
+// which the reset rises, so that no beat is taken while it is asserted.
 module axis_skid #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_next,
   input  logic             scan_en,
   input  logic             open,
 
@@ -73,7 +75,7 @@ module axis_skid #(
     end else begin
       out_valid  <= (out_valid & ~out_pop) | skid_valid | push;
       skid_valid <= skid_valid_next;
-      in_ready   <= open & ~skid_valid_next;
+      in_ready   <= open & ~skid_valid_next & ~reset_next;
     end
   end
 

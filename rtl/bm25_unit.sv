@@ -61,7 +61,9 @@ module bm25_unit
   logic                                                  mode_sync;
   logic                                                  test_reset;
   logic [REGIONS-1:0]                                    func_reset;
+  logic                                                  func_reset_next;
   logic [COLUMNS-1:0]                                    part_rst_n;
+  logic [COLUMNS-1:0]                                    part_mode;
   logic [COLUMNS-1:0]                                    start_pulse;
   logic [PART_N-1:0]                                     part_done;
   logic [PART_N-1:0][PART_MACROS-1:0]                    part_fail;
@@ -145,8 +147,10 @@ module bm25_unit
     .mbist_mode (mbist_mode),
     .mode_sync  (mode_sync),
     .test_reset (test_reset),
-    .func_reset (func_reset),
-    .part_rst_n (part_rst_n)
+    .func_reset      (func_reset),
+    .func_reset_next (func_reset_next),
+    .part_rst_n      (part_rst_n),
+    .part_mode       (part_mode)
   );
 
   // register slice
@@ -174,9 +178,10 @@ module bm25_unit
     .WIDTH (BEAT_W + TALLY_W)
   ) u_slice (
     .clk       (clk),
-    .reset     (func_reset[REGION_ROUTER]),
-    .scan_en   (scan_en),
-    .open      (started),
+    .reset      (func_reset[REGION_ROUTER]),
+    .reset_next (func_reset_next),
+    .scan_en    (scan_en),
+    .open       (started),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
     .in_data   ({segment_count, segment_rank, beat_in}),
@@ -305,7 +310,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
     .scan_out    (scan_out[7:4]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[0]),
     .mbist_start (start_pulse[0]),
     .mbist_done  (part_done[0]),
     .mbist_fail  (part_fail[0])
@@ -329,7 +334,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
     .scan_out    (scan_out[11:8]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[1]),
     .mbist_start (start_pulse[1]),
     .mbist_done  (part_done[1]),
     .mbist_fail  (part_fail[1])
@@ -353,7 +358,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
     .scan_out    (scan_out[15:12]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[2]),
     .mbist_start (start_pulse[2]),
     .mbist_done  (part_done[2]),
     .mbist_fail  (part_fail[2])
@@ -377,7 +382,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[19:16]),
     .scan_out    (scan_out[19:16]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[3]),
     .mbist_start (start_pulse[3]),
     .mbist_done  (part_done[3]),
     .mbist_fail  (part_fail[3])
@@ -401,7 +406,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:20]),
     .scan_out    (scan_out[23:20]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[0]),
     .mbist_start (start_pulse[0]),
     .mbist_done  (part_done[4]),
     .mbist_fail  (part_fail[4])
@@ -425,7 +430,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:24]),
     .scan_out    (scan_out[27:24]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[1]),
     .mbist_start (start_pulse[1]),
     .mbist_done  (part_done[5]),
     .mbist_fail  (part_fail[5])
@@ -449,7 +454,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[31:28]),
     .scan_out    (scan_out[31:28]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[2]),
     .mbist_start (start_pulse[2]),
     .mbist_done  (part_done[6]),
     .mbist_fail  (part_fail[6])
@@ -473,7 +478,7 @@ module bm25_unit
     .scan_en     (scan_en),
     .scan_in     (scan_in[35:32]),
     .scan_out    (scan_out[35:32]),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (part_mode[3]),
     .mbist_start (start_pulse[3]),
     .mbist_done  (part_done[7]),
     .mbist_fail  (part_fail[7])

@@ -22,6 +22,7 @@ package bench_pkg;
   localparam logic [7:0] OP_THROUGHPUT  = 8'h0e;
   localparam logic [7:0] OP_LOCATE      = 8'h0f;
   localparam logic [7:0] OP_PROBE_BEHIND = 8'h10;
+  localparam logic [7:0] OP_ENTRY       = 8'h11;
 
   localparam logic [31:0] HEADER_MAGIC = 32'hb25_0001;
 
@@ -53,6 +54,7 @@ package bench_pkg;
 
   // March C- seen at the macro pins while mbist_mode is high
   bit march_on = 1'b0;
+  bit collar_switching = 1'b0;
   bit march_armed [MACROS_MAX];
   bit march_down [MACROS_MAX];
   int march_step [MACROS_MAX];
@@ -97,8 +99,11 @@ package bench_pkg;
     march_errors = march_errors + 1;
   endfunction
 
+  // The bench clears collar_switching once the collars have taken the new
+  // mbist_mode, and accesses before then are not checked.
   function automatic void march_mode(bit on);
     march_on = on;
+    collar_switching = on;
     for (int id = 0; id < MACROS_MAX; id++) march_armed[id] = 1'b0;
   endfunction
 
@@ -121,7 +126,7 @@ package bench_pkg;
     bit want_one;
     bit down;
     int want_address;
-    if (!march_on || id >= MACROS_MAX) return;
+    if (!march_on || collar_switching || id >= MACROS_MAX) return;
     if (!march_armed[id]) begin
       march_fault(id, "enabled in BIST mode with no run started");
       return;

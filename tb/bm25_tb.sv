@@ -8,20 +8,29 @@ module bm25_tb;
   localparam int UNIT_MACROS  = 80;
   localparam int BANK_MACROS  = 64;
   localparam logic [7:0] OPCODE_WINDOW_END = 8'h04;
+  localparam logic [7:0] OPCODE_STATUS_READ = 8'h05;
 
   // limits of the specification
   localparam real POSTINGS_PER_CYCLE_MIN = 14.0;
   localparam int  LATENCY_MAX            = 15;
   localparam int  SCAN_MAX               = 8400;
   localparam int  BIST_MAX               = 3000;
+  localparam int  RESET_READY_MAX        = 270;
+  localparam int  MODE_READY_MAX         = 273;
+  localparam int  RESTART_CLEAR_MAX      = 8;
+  localparam int  STATUS_FIRST_BEAT      = 6;
 
-  // The unit registers rst_n twice ahead of the s_axis_tready flop, so a
-  // transfer can still complete at the first three edges with rst_n low.
-  localparam int RESET_PIPE = 3;
+  // edges of rst_n low, counted from the first that samples it
+  localparam int RESET_READY_LOW = 3;
+  localparam int RESET_VALID_LOW = 4;
 
-  // mbist_mode passes a two-flop synchronizer and then the functional reset,
-  // so the stream is only required to be stalled from the eighth edge.
-  localparam int MODE_PIPE = 8;
+  // edges of mbist_mode high, counted the same way
+  localparam int MODE_READY_LOW = 4;
+  localparam int MODE_VALID_LOW = 5;
+
+  // The macros take their BIST side from the fourth edge of mbist_mode, and
+  // may still see functional accesses at the first three.
+  localparam int MODE_COLLAR_EDGE = 4;
 
   localparam int WAIT_LIMIT = 40000;
   localparam int PROBE_SPAN = 24;
@@ -137,6 +146,20 @@ module bm25_tb;
   // window ends waiting for their result packet
   longint window_end_at [$];
   bit window_pressed [$];
+  longint packet_end_at = -1;
+
+  // status reads waiting for their packet, timed when nothing is ahead
+  longint status_read_at [$];
+  bit status_read_timed [$];
+  int status_delay_min = -1;
+  int status_delay_max = -1;
+
+  // from the end of a reset or a BIST entry to s_axis_tready
+  longint released_at = -1;
+  bit released_from_mode = 1'b0;
+  int reset_ready_max = -1;
+  int mode_ready_max = -1;
+  int restart_clear_max = -1;
 
   // failures
 
@@ -208,10 +231,14 @@ module bm25_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
-      if (reset_edges + 1 > RESET_PIPE) begin
+      if (reset_edges + 1 >= RESET_READY_LOW) begin
+        if (s_axis_tvalid && s_axis_tready)
+          fail($sformatf("s_axis beat taken at edge %0d of rst_n low", reset_edges + 1));
+        if (s_axis_tready) fail($sformatf("s_axis_tready high at edge %0d of rst_n low", reset_edges + 1));
+      end
+      if (reset_edges + 1 >= RESET_VALID_LOW) begin
         reset_seen <= 1'b1;
-        if (s_axis_tready) fail("s_axis_tready high during reset");
-        if (m_axis_tvalid) fail("m_axis_tvalid high during reset");
+        if (m_axis_tvalid) fail($sformatf("m_axis_tvalid high at edge %0d of rst_n low", reset_edges + 1));
       end
     end else begin
       reset_edges <= 0;
@@ -219,13 +246,45 @@ module bm25_tb;
 
     if (mbist_mode) begin
       mode_edges <= mode_edges + 1;
-      if (mode_edges + 1 >= MODE_PIPE) begin
-        if (s_axis_tready) fail("s_axis_tready high with mbist_mode high");
-        if (m_axis_tvalid) fail("m_axis_tvalid high with mbist_mode high");
+      if (mode_edges + 1 >= MODE_READY_LOW) begin
+        if (s_axis_tvalid && s_axis_tready)
+          fail($sformatf("s_axis beat taken at edge %0d of mbist_mode high", mode_edges + 1));
+        if (s_axis_tready) fail($sformatf("s_axis_tready high at edge %0d of mbist_mode high", mode_edges + 1));
       end
+      if (mode_edges + 1 >= MODE_VALID_LOW && m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high at edge %0d of mbist_mode high", mode_edges + 1));
     end else begin
       mode_edges <= 0;
     end
+  end
+
+  // from the end of reset or BIST to s_axis_tready, in edges
+  always @(posedge clk) begin
+    int waited;
+    if (rst_n && reset_edges > 0) begin
+      released_at = edge_count;
+      released_from_mode = 1'b0;
+    end else if (rst_n && !mbist_mode && mode_edges > 0) begin
+      released_at = edge_count;
+      released_from_mode = 1'b1;
+    end else if (released_at >= 0 && rst_n && !mbist_mode && s_axis_tready) begin
+      waited = int'(edge_count - released_at);
+      released_at = -1;
+      if (released_from_mode) begin
+        if (waited > mode_ready_max) mode_ready_max = waited;
+        if (waited > MODE_READY_MAX)
+          fail($sformatf("s_axis_tready rose %0d cycles after mbist_mode fell, over %0d", waited, MODE_READY_MAX));
+      end else begin
+        if (waited > reset_ready_max) reset_ready_max = waited;
+        if (waited > RESET_READY_MAX)
+          fail($sformatf("s_axis_tready rose %0d cycles after reset, over %0d", waited, RESET_READY_MAX));
+      end
+    end
+  end
+
+  // BIST side of the collars
+  always @(negedge clk) begin
+    if (collar_switching && mbist_mode && mode_edges >= MODE_COLLAR_EDGE - 1) collar_switching = 1'b0;
   end
 
   // clear sweep ahead of s_axis_tready
@@ -265,7 +324,7 @@ module bm25_tb;
   // BIST pins hold their status between runs
 
   always @(posedge clk) begin
-    if (!rst_n && reset_edges + 1 > RESET_PIPE) begin
+    if (!rst_n && reset_edges + 1 >= RESET_VALID_LOW) begin
       status_fails = '0;
       status_done = 1'b0;
       status_fail = 1'b0;
@@ -313,6 +372,8 @@ module bm25_tb;
   endtask
 
   always @(posedge clk) begin
+    longint scan_from;
+    int delay;
     if (reset_seen) begin
       if (m_axis_tvalid && m_axis_tready && !discard) begin
         if (expect_index >= expect_count) begin
@@ -320,16 +381,33 @@ module bm25_tb;
         end else begin
           check_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
           if (!m_axis_tuser && m_axis_tlast && window_end_at.size() > 0) begin
-            if (!window_pressed[0] && int'(edge_count - window_end_at[0]) > scan_max)
-              scan_max = int'(edge_count - window_end_at[0]);
+            scan_from = window_end_at[0] > packet_end_at ? window_end_at[0] : packet_end_at;
+            if (!window_pressed[0] && int'(edge_count - scan_from) > scan_max)
+              scan_max = int'(edge_count - scan_from);
             void'(window_end_at.pop_front());
             void'(window_pressed.pop_front());
           end
         end
       end
 
-      if (!m_axis_tready)
+      // first status beat, discarded or not
+      if (m_axis_tvalid && m_axis_tready && m_axis_tuser && !m_axis_tlast && status_read_at.size() > 0) begin
+        delay = int'(edge_count - status_read_at[0]);
+        if (status_read_timed[0]) begin
+          if (status_delay_min < 0 || delay < status_delay_min) status_delay_min = delay;
+          if (delay > status_delay_max) status_delay_max = delay;
+          if (delay != STATUS_FIRST_BEAT)
+            fail($sformatf("status packet taken at edge %0d after the read, expected %0d", delay, STATUS_FIRST_BEAT));
+        end
+        void'(status_read_at.pop_front());
+        void'(status_read_timed.pop_front());
+      end
+      if (m_axis_tvalid && m_axis_tready && m_axis_tlast) packet_end_at = edge_count;
+
+      if (!m_axis_tready) begin
         for (int i = 0; i < window_pressed.size(); i++) window_pressed[i] = 1'b1;
+        for (int i = 0; i < status_read_timed.size(); i++) status_read_timed[i] = 1'b0;
+      end
 
       // a beat offered and not taken is offered again unchanged
       if (out_held && rst_n && reset_edges == 0 && !mbist_mode) begin
@@ -358,6 +436,10 @@ module bm25_tb;
       if (data[7:0] == OPCODE_WINDOW_END) begin
         window_end_at.push_back(last_edge());
         window_pressed.push_back(1'b0);
+      end
+      if (data[7:0] == OPCODE_STATUS_READ) begin
+        status_read_timed.push_back(window_end_at.size() == 0 && status_read_at.size() == 0 && !m_axis_tvalid);
+        status_read_at.push_back(last_edge());
       end
     end else if (throughput_on) begin
       throughput_postings += longint'(valid_postings(data));
@@ -400,23 +482,84 @@ module bm25_tb;
     end
   endtask
 
+  function automatic void forget_pending();
+    window_end_at.delete();
+    window_pressed.delete();
+    status_read_at.delete();
+    status_read_timed.delete();
+  endfunction
+
+  function automatic void set_mode(bit level);
+    mbist_mode = level;
+    march_mode(level);
+    if (level) forget_pending();
+    else start_sweep_tracking(1'b0);
+  endfunction
+
   task automatic apply_reset(int cycles, bit hold, logic [511:0] junk_data, logic [7:0] junk_user,
                              logic [511:0] next_data, logic [7:0] next_user);
     rst_n = 1'b0;
-    window_end_at.delete();
-    window_pressed.delete();
+    forget_pending();
     s_axis_tvalid = hold;
     s_axis_tdata = junk_data;
     s_axis_tuser = junk_user;
     for (int i = 1; i <= cycles; i++) begin
       next_cycle();
-      if (i == RESET_PIPE) begin
+      if (i == RESET_READY_LOW - 1) begin
         s_axis_tdata = next_data;
         s_axis_tuser = next_user;
       end
     end
     rst_n = 1'b1;
     start_sweep_tracking(1'b1);
+  endtask
+
+  // The beat is offered in every cycle, from the lead-th edge after the last
+  // accepted beat through the reset or BIST entry until the unit takes it
+  // again. Beats taken at the first edges are lost with the open window.
+  task automatic run_entry(bit to_mode, int cycles, int lead, logic [511:0] data, logic [7:0] user);
+    string name;
+    string taken_in;
+    string taken_out;
+    bit taken;
+    int waited;
+    name = to_mode ? "mbist_mode high" : "rst_n low";
+    s_axis_tdata = data;
+    s_axis_tuser = user;
+    s_axis_tlast = 1'($urandom);
+    s_axis_tvalid = 1'b1;
+    repeat (lead - 1) next_cycle();
+
+    if (to_mode) set_mode(1'b1);
+    else begin
+      rst_n = 1'b0;
+      forget_pending();
+    end
+    taken_in = "";
+    taken_out = "";
+    for (int i = 1; i <= cycles; i++) begin
+      if (s_axis_tready) taken_in = {taken_in, $sformatf(" %0d", i)};
+      if (m_axis_tvalid && m_axis_tready) taken_out = {taken_out, $sformatf(" %0d", i)};
+      next_cycle();
+    end
+    if (to_mode) set_mode(1'b0);
+    else begin
+      rst_n = 1'b1;
+      start_sweep_tracking(1'b1);
+    end
+    if (!stopped)
+      $display("%s from edge %0d after the last beat: s_axis beats at edges%s, m_axis beats at edges%s",
+               name, lead, taken_in == "" ? " none" : taken_in, taken_out == "" ? " none" : taken_out);
+
+    waited = 0;
+    forever begin
+      taken = s_axis_tready;
+      next_cycle();
+      if (taken) break;
+      waited++;
+      if (waited > WAIT_LIMIT) fail($sformatf("no beat accepted in %0d cycles after %s", WAIT_LIMIT, name));
+    end
+    s_axis_tvalid = 1'b0;
   endtask
 
   task automatic run_probe(logic [511:0] data, logic [7:0] user, int doc, logic [15:0] score, bit timed,
@@ -517,14 +660,19 @@ module bm25_tb;
 
     // a new start clears the status of the run before
     waited = 0;
-    cleared_at = mbist_done ? -1 : 0;
+    cleared_at = (mbist_done || mbist_fail) ? -1 : 0;
     forever begin
       next_cycle();
       waited++;
       if (waited == hold) mbist_start = 1'b0;
       if (cleared_at < 0) begin
-        if (!mbist_done) cleared_at = waited;
-        else if (waited > MODE_PIPE) fail("mbist_done still high after a new start");
+        if (!mbist_done && !mbist_fail) begin
+          cleared_at = waited;
+          if (waited > restart_clear_max) restart_clear_max = waited;
+        end else if (waited >= RESTART_CLEAR_MAX) begin
+          fail($sformatf("mbist_done %b and mbist_fail %b at edge %0d after a new start",
+                         mbist_done, mbist_fail, waited));
+        end
       end else if (mbist_done) begin
         break;
       end
@@ -625,6 +773,13 @@ module bm25_tb;
       $display("FIGURE bist_cycles %0d", bist_max);
       if (bist_max > BIST_MAX) fail($sformatf("BIST run took %0d cycles, over %0d", bist_max, BIST_MAX));
     end
+    if (reset_ready_max >= 0) $display("FIGURE reset_ready_cycles %0d", reset_ready_max);
+    if (mode_ready_max >= 0) $display("FIGURE mode_ready_cycles %0d", mode_ready_max);
+    if (restart_clear_max >= 0) $display("FIGURE bist_restart_cycles %0d", restart_clear_max);
+    if (status_delay_max >= 0) begin
+      $display("status packets taken %0d to %0d edges after the read", status_delay_min, status_delay_max);
+      $display("FIGURE status_read_cycles %0d", status_delay_max);
+    end
     $display("%s: %0d beats sent, %0d result and status beats checked, %0d cycles",
              test_name, stim_beats, expect_index, edge_count);
     if (stopped) return;
@@ -722,15 +877,13 @@ module bm25_tb;
             expect_index = int'(arg[31:8]);
           end
           discard = arg[0];
-          window_end_at.delete();
-          window_pressed.delete();
+          forget_pending();
         end
         OP_MODE: begin
           s_axis_tvalid = 1'b0;
-          mbist_mode = arg[0];
-          march_mode(arg[0]);
-          if (!arg[0]) start_sweep_tracking(1'b0);
+          set_mode(arg[0]);
         end
+        OP_ENTRY: run_entry(arg[0], int'(arg[15:8]), int'(arg[23:16]), data, user);
         OP_BIST_START: run_bist(arg);
         OP_BIST_CHECK: check_bist();
         OP_FAULT: apply_fault(arg);

@@ -32,6 +32,7 @@ OP_PROBE = 0x0D
 OP_THROUGHPUT = 0x0E
 OP_LOCATE = 0x0F
 OP_PROBE_BEHIND = 0x10
+OP_ENTRY = 0x11
 
 HEADER_MAGIC = 0x0B250001
 FLAG_BIST_STATUS = 1 << 0
@@ -157,6 +158,11 @@ class Case:
             tdata = (tdata & ~(0xFF << 8)) | (address << 8)
         self.send(tdata, tuser | (self.rng.getrandbits(7) << 1), cycles=COMMAND_CYCLES)
 
+    def undefined_command(self):
+        opcode = self.rng.randrange(0x06, 0x100)
+        tdata, tuser = bm.command_beat(opcode, ignored=self.rng.getrandbits(bm.TDATA_W))
+        return tdata, tuser | (self.rng.getrandbits(7) << 1)
+
     # bench operations
 
     def idle(self, cycles):
@@ -180,6 +186,23 @@ class Case:
         self.loaded = {}
         self.idf = {}
         self.bist_status = "reset"
+
+    def entry(self, to_mode, lead, cycles=RESET_CYCLES):
+        """A reset, or BIST mode with no run, whose first edge is the lead-th
+        after the last accepted beat, with an unknown opcode offered in every
+        cycle until the unit takes one after it."""
+        tdata, tuser = self.undefined_command()
+        self.record(OP_ENTRY, int(to_mode) | (cycles << 8) | (lead << 16), tuser, tdata,
+                    lead + cycles + SWEEP_CYCLES)
+        if to_mode:
+            self.unit.bist(aborted=True)
+            self.bist_status = "unknown"
+        else:
+            self.unit.reset()
+            self.bist_status = "reset"
+        self.collect()
+        self.loaded = {}
+        self.idf = {}
 
     def discard(self, on, checked=None):
         """Results from here on are not checked. With checked, the packet in
@@ -683,6 +706,26 @@ def case_bist_abort():
     return case
 
 
+def case_reset_entry():
+    case = Case("reset_entry", 111)
+    case.reset()
+
+    # From an idle unit, then with a status packet due at each edge around
+    # the one from which m_axis_tvalid must be low. Most of those packets are
+    # cut short, so none of their beats are checked.
+    for to_mode in (False, True):
+        tdata, tuser = case.undefined_command()
+        case.send(tdata, tuser)
+        case.entry(to_mode, lead=4)
+        for lead in range(1, 9):
+            case.discard(True)
+            case.status_read()
+            case.entry(to_mode, lead)
+            case.discard(False)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -693,6 +736,7 @@ CASES = {
     "bist": case_bist,
     "bist_fault": case_bist_fault,
     "bist_abort": case_bist_abort,
+    "reset_entry": case_reset_entry,
 }
 
 

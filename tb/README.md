@@ -35,6 +35,7 @@ cell of one macro stuck at 0 or 1.
 | `+test=bist` | a clean BIST run; `bist_cycles`, the 80 fail bits on `mbist_sel_fail`, and status reads before and after |
 | `+test=bist_fault` | a stuck cell in bank 5 of `u_part2`, in each weight table of `u_part6` and then in all 80 macros, seen on `mbist_sel_fail`, `mbist_fail` and in the status read, and the status cleared by the next start and by reset |
 | `+test=bist_abort` | BIST entered during a window's scan, BIST stopped part way with an open window, then a scored window from clean banks |
+| `+test=reset_entry` | unknown opcodes offered in every cycle through a reset of eight cycles, and then through eight cycles of `mbist_mode` with no run, each once from an idle unit and eight times with its first edge one to eight edges after a status read, so that the status packet meets the edge from which `m_axis_tvalid` must be low; `reset_ready_cycles`, `mode_ready_cycles`, `status_read_cycles` |
 
 A window of random documents shows only the first two or three entries of
 each partition's list, because the merge tree keeps 16 of 128. Some windows
@@ -47,24 +48,33 @@ a burst on word 0 of bank 0, which is the first word that the scan reads. In
 `windows`, the leaf node of column 3 takes the entries of `u_part7` first, so
 the merge queue of `u_part3` fills behind them.
 
-Apart from the result lists, these checks run in every run:
+Apart from the result lists, these checks run in every run. Edges are
+counted from the first one that samples `rst_n` low or `mbist_mode` high.
 
-- `s_axis_tready` and `m_axis_tvalid` are low from the fourth edge of reset and from the eighth edge of `mbist_mode`,
+- `s_axis_tready` is low, and no beat is taken on `s_axis`, from the third edge of `rst_n` low and from the fourth edge of `mbist_mode` high,
+- `m_axis_tvalid` is low from the fourth edge of `rst_n` low and from the fifth edge of `mbist_mode` high,
 - `s_axis_tready` stays low until every bank has been written with zero at all 256 words, and no weight table is written by the reset sweep,
 - a beat offered on `m_axis` is held unchanged until it is taken,
-- `mbist_done`, `mbist_fail` and `mbist_sel_fail` are low after reset and hold the last checked BIST status,
-- while `mbist_mode` is high, every enabled cycle of a macro is the next March C- operation of its run (the address, read or write, and the all-zero or all-one word), no macro is enabled before a start or after its last operation, and every macro has made all 2,560 operations when `mbist_done` is checked,
+- `mbist_done`, `mbist_fail` and `mbist_sel_fail` are low after reset and hold the last checked BIST status, and a new start clears `mbist_done` and `mbist_fail` by its eighth edge,
+- from the fourth edge of `mbist_mode` high, every enabled cycle of a macro is the next March C- operation of its run (the address, read or write, and the all-zero or all-one word), no macro is enabled before a start or after its last operation, and every macro has made all 2,560 operations when `mbist_done` is checked,
 - a run that misses one of the limits below prints `BENCH FAIL`.
 
-The March C- elements that may run either way (the first w0 and the last r0)
-take their direction from the first address of the element.
+The macros take their BIST side's enable and address from the fourth edge
+of `mbist_mode`, so a macro may still see functional accesses at the first
+three. The March C- elements that may run either
+way (the first w0 and the last r0) take their direction from the first
+address of the element.
 
 | figure | limit | measured as |
 |---|---|---|
 | `postings_per_cycle` | at least 14.0 | valid postings over the cycles from the first to the last posting beat, both counted |
 | `posting_latency_cycles` | at most 15 | rising edges from the beat's acceptance to the edge at which the bank macro takes the write |
-| `scan_cycles` | at most 8,400 | edges from the window end's acceptance to the last result beat, over windows with `m_axis_tready` high throughout |
+| `scan_cycles` | at most 8,400 | edges from the window end's acceptance, or from the last beat of the packet ahead of it where that is later, to the last result beat, over windows with `m_axis_tready` high throughout |
 | `bist_cycles` | at most 3,000 | edges from the rise of `mbist_start` to the edge at which `mbist_done` rises |
+| `reset_ready_cycles` | at most 270 | edges from the first that samples `rst_n` high to the first that sees `s_axis_tready` high |
+| `mode_ready_cycles` | at most 273 | the same from the first edge that samples `mbist_mode` low |
+| `bist_restart_cycles` | at most 8 | edges from a new rise of `mbist_start` until `mbist_done` and `mbist_fail` are both low, where one of them was high |
+| `status_read_cycles` | exactly 6 | edges from a status read's acceptance to the taking of its first beat, with no packet ahead and `m_axis_tready` high |
 
 The latency limit holds for a posting directly behind an unknown opcode too,
 because such a beat has no effect.
