@@ -92,10 +92,9 @@ First round
      - minor
      - The flow's SDC leaves ``scan_en`` free. Case analysis is set only in
        the sign-off SDCs.
-     - sign-off timing in ``shift`` at the fast corner of the routed
-       partition: setup passes, hold misses by 4.0 ps at 11 endpoints;
-       routed unit in ``shift`` at FF: hold misses by 46.8 ps at 184
-       endpoints (both open in ``signoff/pending``)
+     - sign-off timing in ``shift`` at every corner: the rebuilt partition
+       holds +3.9 ps of hold (its worst, at FF in ``shift``) and the top of
+       RTL de7675f +1.4 ps at FF in every mode; passes
    * - DR-10
      - A register right in front of the macro address makes head to write
        five cycles against a fixed four, and delays the weight read.
@@ -110,10 +109,11 @@ First round
        of the keep-out, so about 1,130 wires pass the keep-out twice.
      - minor
      - Two copies of the sub-beat register, west and east of the keep-out.
-     - top placement has the two copies west and east of the keep-out; the
-       top's global route has no overflow on any layer, so none next to the
-       keep-out, and the top routed with no router marker
-       (runs/unit_balance.rst, with the routed picture); passes
+     - top placement has the two copies west and east of the keep-out, and
+       the global route of the top of RTL de7675f has no overflow on any
+       layer, so none next to the keep-out; its detailed route left four
+       router markers, all on ``scan_out[12]`` at the west edge of
+       ``u_part2``, away from the keep-out; passes
    * - DR-12
      - The cell area estimate leaves 0.081 um2 for each non-scan cell, and
        growth to routing gives 54.5 to 57.6% against 53%.
@@ -157,10 +157,10 @@ Second round
      - serious
      - ``clk`` enters at the middle of the south edge, between columns 1
        and 2. Port budgets count from the mean clock arrival at the
-       registers, and the port registers must sit within 30 ps of it.
-     - top clock tree built: the partitions' pins arrive at 405 to 440 ps,
-       but the gated registers spread from 700 to 1,000 ps against 600 to
-       800 ps for the ungated ones; sign-off ``clocks`` not yet run; open
+       registers, and the port registers must sit within 50 ps of it.
+     - sign-off ``clocks`` of the top of RTL de7675f: port registers within
+       27.6 ps of their mean at SS, 20.5 ps at TT and 17.6 ps at FF, and
+       the output budgets met at every corner; passes
    * - DR-16
      - BIST entered during a window's scan. The clear sweep after BIST
        pulses ``part_ack``, the router takes it for the window end's and

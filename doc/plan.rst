@@ -249,8 +249,10 @@ other and at most 2,000 flops. Clock gates are the kit's ``ICGx1`` behind
 the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 Memory BIST runs March C- (10 operations a word, 2,560 cycles for 256 words)
-on all 80 macros at once from one start. ``mbist_mode`` is a static pin that
-switches every collar to its partition's BIST engine. A rising
+on all 80 macros at once from one start. ``mbist_mode`` switches every
+collar to its partition's BIST engine. It passes one two-flop synchronizer
+at the top, and the partitions take the synchronized level through one
+register a column, so all eight change mode at the same edge. A rising
 ``mbist_start`` passes through a two-flop synchronizer at the top and reaches
 all eight partitions after the same number of register stages. Each collar
 compares read data and keeps a sticky fail bit. A clean run must finish
@@ -260,8 +262,8 @@ While the synchronized ``mbist_mode`` is high the functional logic of router,
 partitions and merge tree is held in reset, so a window that is open when
 BIST starts is lost rather than finished on test data. When ``mbist_mode``
 falls, each partition runs the same clear sweep as after reset and
-acknowledges it. The weight tables hold test data after BIST and must be
-loaded again.
+acknowledges it. March C- ends by writing zero, so a complete run leaves
+the weight tables at zero, and they must be loaded again.
 
 Floorplan
 ---------
