@@ -9,6 +9,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold at the SRAMs gets 10 ps more here than elsewhere. Flat timing of the
+# top read hold at a bank SRAM's write data 7.7 ps worse than the partition
+# alone, and the same 10 ps on every endpoint took 5,000 more hold buffers,
+# most of them on scan paths, and 1.4 points of utilization.
+set_clock_uncertainty -hold 18 [get_pins -hierarchical *u_macro/clk]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n post_valid post_cfg post_mask* post_data* post_idf* res_ready}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in* mbist_mode mbist_start}]

@@ -68,15 +68,13 @@ export PART_CLOCK_CLUSTER := 20
 export PART_CLOCK_SPACING :=
 export PART_CLOCK_DIAMETER := 40
 export PART_ECO_HOLD_MARGIN := 12
-# Flat timing of the top read hold inside a partition 7.7 ps worse, and
-# setup 9.7 ps worse, than the partition's own sign-off (-3.8 against
-# +3.9 ps, and -3.7 against +6.0 ps), so the partition keeps 10 ps more of
-# each than the 18 ps hold margin and 5 ps setup target that gave those
-# figures (runs/rebuild.rst).
-export PART_HOLD_MARGIN := 28
+# The SRAMs' hold checks get 10 ps more in the flow constraints.
+export PART_HOLD_MARGIN := 18
 export PART_SLEW_TARGET := 300
 # Paths under this setup slack on the routed partition take SLVT cells
-# (flow/backend/setup_swap.tcl).
+# (flow/backend/setup_swap.tcl). Flat timing of the top read setup inside
+# a partition 9.7 ps worse than the partition alone (-3.7 against +6.0 ps
+# with a target of 5 ps, runs/rebuild.rst).
 export PART_SETUP_TARGET := 15
 # margins, in percent of the limits, of the repair at global route
 export PART_SLEW_MARGIN := 10
