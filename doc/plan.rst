@@ -410,6 +410,13 @@ de7675f    result queue data select from the valid flag     setup at SS from
                                                             -36.9 ps in the
                                                             rebuilt top's ECO
                                                             tables
+6e57f0f    the slice's ready falls with the reset's next    a beat taken at the
+           value; ``mbist_mode`` synchronized once at the   third edge of reset
+           top, the partitions take the level through one   while the slice was
+           register a column                                in reset; nine mode
+                                                            synchronizers with
+                                                            no bound on their
+                                                            spread
 =========  ==============================================  =====================
 
 The change of f039d4f answers two paths of the routed top's global-route estimate

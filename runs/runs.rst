@@ -281,3 +281,23 @@ counts the router's markers after detailed routing.
      - 0
      - 4 (30 passes)
      - 833.3 x 386.1 um
+   * - :doc:`reset_entry`
+     - ``bm25_part``
+     - 6e57f0f (partition files unchanged)
+     - final stage and sign-off with 28 ps of hold margin and a 15 ps setup swap target (flow ec1313b): SIGNOFF PASS, 54.1% routed utilization (floorplan check miss)
+     - +15.7 (sign-off)
+     - 0
+     - +13.3 (sign-off, FF)
+     - not recorded
+     - 0
+     - 195.75 x 142.83 um, 54.1%
+   * - :doc:`reset_entry`
+     - ``bm25_unit``
+     - 6e57f0f
+     - placement on the views of that partition, then stopped
+     - -4.7
+     - -14.5
+     - +13.5
+     - not run
+     - not run
+     - 833.3 x 386.1 um

@@ -1,0 +1,115 @@
+Reset entry, the BIST test pins and the partition's margins
+============================================================
+
+The RTL of commit 6e57f0f changes the top in three places, and the
+partition is built again with more margin for flat timing. Both levels
+were built from an empty build folder on a new machine.
+
+RTL and constraints
+-------------------
+
+**Reset entry.** ``s_axis_tready`` was a flop cleared by the same reset as
+the register slice, so it fell only at the edge at which that reset acted,
+one cycle after the reset rose. With ``s_axis_tvalid`` high through a
+reset, a beat was taken at the third edge that sampled ``rst_n`` low while
+the slice was in reset, and dropped by it. The slice now takes the value
+that the reset will have at the next edge from the reset block and clears
+its ready with it. Beats are taken at edges 1 and 2 of ``rst_n`` and 1 to
+3 of ``mbist_mode`` at most.
+
+**One mbist_mode synchronizer.** The top and each partition synchronized
+``mbist_mode`` on their own, nine two-flop synchronizers whose spread no
+check bounded, while the router's start-up wait and the intake credits
+assume that every part sees the same reset. The top now synchronizes it
+once and passes the level to the partitions through one register a
+column, as it passes ``rst_n``. The partition's RTL is unchanged, so its
+own synchronizer now takes a level that is already synchronous. The
+sign-off constraints of ``func`` and ``bist`` no longer hold the port by
+case analysis, since its only load is the synchronizer, and its crossing
+entry is a ``synchroniser`` in place of a ``static`` one.
+
+**mbist_sel bound.** ``mbist_sel`` had a full false path and no stated
+settling time. Its paths to the selected fail bit's register are now
+bounded to one period in the flow and sign-off constraints, and the
+interface gives ``mbist_sel_fail`` as valid from the third edge after a
+change.
+
+Bench
+-----
+
+The run ``reset_entry`` offers beats of an unknown opcode in every cycle
+through a reset and through a BIST entry, and the general checks of every
+run now hold ``s_axis_tready`` and ``m_axis_tvalid`` to the edges that the
+interface gives. On the RTL before the change::
+
+   reset_entry: ERROR @290: s_axis beat taken at edge 3 of rst_n low
+   bist, bist_fault, bist_abort: s_axis_tready high at edge 4 of mbist_mode high
+
+On the new RTL all 13 bench items pass, and mutants and coverage pass with
+the two survivors that the testbench notes argue equivalent. Measured in
+the bench: ``s_axis_tready`` rises 267 cycles after reset and 269 after
+``mbist_mode`` falls, a new start clears the status by its eighth edge, and
+a status read's first beat is taken at the sixth edge. The bench's March
+C- check now starts at the fourth edge of ``mbist_mode``, where the macros
+take their BIST side; it had started at the pin, and failed ``bist_abort``
+on the new RTL for a functional access at the first edges.
+
+No simulation shows the spread of the old synchronizers or an unbounded
+``mbist_sel``. Without the changes, sign-off's ``crossings`` would have had
+to take ``mbist_mode`` as ``static`` on its reason alone, and ``slack``
+held no path from ``mbist_sel``.
+
+Partition
+---------
+
+Flat timing of the top of RTL de7675f read setup 9.7 ps and hold 7.7 ps
+worse inside ``u_part6`` than the partition's own sign-off. The partition's
+repair after the tree and after global routing now keeps 28 ps of hold in
+place of 18, and the post-route swap takes paths under 15 ps of setup to
+SLVT in place of 5.
+
+The first build of this kind kept 28 ps of hold margin on every endpoint
+(flow ec1313b). Its sign-off passed::
+
+   SIGNOFF PASS bm25_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+but the project's floorplan check failed on it::
+
+   MISS  utilization 54.1% routed, not 53%
+
+The wider margin took about 5,000 more hold buffers than the build of
+flow aa0bae1, most of them on scan paths, which had not missed in flat
+timing. The flow's constraints now give only the SRAMs' clock pins 10 ps
+more hold uncertainty than the clock (18 ps in place of 8), with the
+global margin back at 18 ps (flow a77dca8). A trial on the routed
+database of ec1313b with 20 ps on those pins read the worst SRAM
+write-data hold at FF as +6.4 ps in place of +18.4 ps, so OpenSTA and the
+repair take the pins' setting in place of the clock's.
+
+==========================  ===================  ===================
+figure                      flow aa0bae1         flow ec1313b
+==========================  ===================  ===================
+hold margin in the flow     18 ps                28 ps
+setup swap target           5 ps                 15 ps
+setup, sign-off             +6.0 ps              +15.7 ps
+hold, sign-off              +3.9 ps              +13.3 ps
+port skew at SS             34.5 ps              35.4 ps
+clock slew at TT            54.3 ps              55.3 ps
+cells                       50,695               55,707
+routed utilization          52.7%                54.1%
+detailed route              not recorded         108 min, 0 markers
+power, workload             66.3 mW              66.4 mW
+==========================  ===================  ===================
+
+PARTITION_C
+
+Top
+---
+
+The top of RTL 6e57f0f was synthesized and placed once on the views of
+the ec1313b partition, to see the new RTL at the top before that
+partition was replaced: setup -4.7 ps at placement (the slice into the
+west sub-beat copy, as on earlier tops), scan chains of 1,983 to 1,984
+flops, and the new paths from ``mbist_sel`` into ``u_status`` at +88.6 ps
+against their one-period bound. It was stopped at the start of its clock
+tree stage.

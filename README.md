@@ -13,35 +13,40 @@ all.
 
 ![bm25_unit rebuilt and routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
 
-**Status: the partition is signed off, the top is not.** The top on the
-RTL of de7675f has been routed through its ECO and trim round and signed
-off once: **SIGNOFF FAIL**, 26 checks passed, open on `routing` and
-`electrical`, and failed on `levels` because the partition's sign-off
-record was older than the RTL of de7675f. The partition's run, repeated
-on the same GDS, passes again, and `levels` alone then passes. Setup,
-hold, clock slew and port skew now pass in every mode and corner
-(runs/rebuild.rst). The project's flat timing across both levels misses
-by under 4 ps inside `u_part6`.
+**Status: neither level is signed off on the current RTL and flow.** The
+RTL of commit 6e57f0f changed the top's reset entry of `s_axis`, gave
+`mbist_mode` one synchronizer for the whole unit and bounded `mbist_sel`
+(runs/reset_entry.rst). The partition's RTL is unchanged. Both levels are
+being built again from an empty build folder with the flow of commit
+a77dca8, which keeps more margin in the partition for flat timing.
 
-- `bm25_part`, rebuilt with the flow of commit aa0bae1 (RTL unchanged
-  since c548105): **SIGNOFF PASS**, 27 checks, setup +6.0 ps, hold +3.9 ps,
-  52.7% routed utilization in a 195.75 x 142.83 um outline.
-- `bm25_unit`, on that partition and on the RTL of de7675f, with the flow
-  of commit f24b1ed: **SIGNOFF FAIL** (`levels`, above), setup +9.0 ps
-  at SS, hold +1.4 ps at FF, port skew 27.6 ps at SS, clock slew 47.3 ps
-  at TT. Open: four router markers on `scan_out[12]` (M6, against
-  `u_part2`'s obstruction) and 17 scan enable pins on one net over the
-  slew limit at FF (335.5 ps).
+- `bm25_part`, flow a77dca8: routing when this README was written; not
+  yet signed off. The build before it, with 28 ps of hold margin on every
+  endpoint (flow ec1313b), passed `signoff run` (SIGNOFF PASS, 27 checks,
+  setup +15.7 ps, hold +13.3 ps) but routed at 54.1% utilization against
+  53%, so its extra margin was narrowed to the SRAMs.
+- `bm25_unit` on RTL 6e57f0f: synthesized and placed once on the views of
+  that earlier partition (setup -4.7 ps at placement, scan chains of 1,983
+  to 1,984 flops), then stopped; not routed.
+- The last routed top is on RTL de7675f with the flow of commit f24b1ed:
+  **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS, hold +1.4 ps at
+  FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT, open on four
+  router markers on `scan_out[12]` and 17 scan enable pins over the slew
+  limit at FF, and failed on `levels` (runs/rebuild.rst). Its databases
+  were on the machine that this one replaced. The figures in the table
+  below that name the top come from that run.
 
 The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
 
 ## Targets and results
 
-Partition figures are from the sign-off run of the rebuilt partition
-(flow aa0bae1, RTL c548105 for its files). Top figures, and flat timing,
-are from the sign-off runs of the top on the RTL of de7675f (flow
-f24b1ed, trim round included), unless the row says otherwise. Timing at both levels
+Partition figures are from the sign-off run of the partition built with
+the flow of aa0bae1 (RTL c548105 for its files), on the machine that this
+one replaced. Top figures, and flat timing, are from the sign-off runs of
+the top on the RTL of de7675f (flow f24b1ed, trim round included), on that
+machine too. Bench figures are from the RTL of 6e57f0f. Rows that say
+otherwise name their run. Timing at both levels
 is extracted, at SS for setup and at SS, TT and FF for hold. All are with
 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
 estimates) and the specification's uncertainty.
@@ -59,7 +64,9 @@ estimates) and the specification's uncertainty.
 | data pin slew | 320 ps | partition passes (283.1 ps); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
-| window end to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
+| window end, or the end of the packet ahead of it, to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
+| reset and BIST entry of `s_axis` | no beat taken while the slice is in reset | beats at edges 1 and 2 of `rst_n` low and 1 to 3 of `mbist_mode` high at most | bench, all runs, `reset_entry` |
+| `s_axis_tready` after reset, after BIST | within 270 and 273 cycles | 267 and 269 | bench |
 | BIST, clean run | at most 3,000 cycles | 2,570 | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
 | partition utilization | 53% | 52.7% routed | `scripts/check_floorplan.py` on the rebuilt partition |
@@ -81,26 +88,36 @@ estimates) and the specification's uncertainty.
 
 ## What is open
 
-- The top has not been signed off. Its sign-off run reads SIGNOFF FAIL,
-  on `levels` (the partition's older record, since repeated) with
-  `routing` and `electrical` open, and `signoff/pending` lists each miss
-  (runs/rebuild.rst).
-- Routing at the top: four router markers on `scan_out[12]`, where its M7
-  route along the west edge of `u_part2` jogs on M6 to within 5 nm of the
-  spacing that the partition's M6 obstruction needs. The trim round's
-  spacing rule on the south test nets makes the router detour there; 30
-  passes did not clear it. With the rule on M6 as well, 23 such markers
-  stayed (runs/rebuild.rst). No fix has been routed.
+- Neither level has been laid out and signed off on the RTL of 6e57f0f
+  with the flow of a77dca8. Both builds were started from an empty build
+  folder; the partition's routing and the whole top are the next work,
+  and `signoff/pending` lists the misses of the last top run
+  (runs/reset_entry.rst, runs/rebuild.rst).
+- Routing at the top: the last run left four router markers on
+  `scan_out[12]`, where the trim round's spacing rule made its route jog
+  on M6 to within 5 nm of `u_part2`'s obstruction (runs/rebuild.rst).
+  The trim round now routes such nets again without the rule; that pass
+  has not run yet.
 - Data slew at the top: the scan enable net `net5891` (111 loads behind a
-  `BUFx24`) reads 335.5 ps at FF, 17 pins over the 320 ps limit. The flow
-  read 253.3 ps on it before the trim round's routing, so the round's
-  repair left it alone.
-- Flat timing misses by 3.7 ps of setup (9 endpoints, 8 inside `u_part6`
-  and one BIST status path from `u_part5` into `u_root/stage_data`) and by
-  3.8 ps of hold inside `u_part6` at the bank SRAM's write data, where the
-  partition alone keeps +6.0 and +3.9 ps. Flat timing reads these paths
-  about 10 ps worse than the partition's own run. Closing them needs more
-  margin in the partition's own repair, which rebuilds both levels.
+  `BUFx24`) read 335.5 ps at FF in the last run, 17 pins over the 320 ps
+  limit, while the flow read 253.3 ps on it before the trim round's
+  routing. The trim round now splits every scan enable net of over 90
+  loads whatever its slew reads; not yet run.
+- Flat timing on the last top missed by 3.7 ps of setup (9 endpoints, 8
+  inside `u_part6` and one BIST status path from `u_part5` into
+  `u_root/stage_data`) and by 3.8 ps of hold inside `u_part6` at the bank
+  SRAM's write data, about 10 ps worse than the partition alone. The
+  partition now swaps paths under 15 ps of setup to SLVT and gives its
+  SRAMs' hold checks 10 ps more margin in the flow. The same 10 ps on
+  every endpoint took 5,000 more hold buffers and 54.1% utilization
+  (runs/reset_entry.rst). Neither change has been measured in flat timing.
+- `mbist_sel` has no synchronizer. Its paths to the selected fail bit's
+  register are bounded to one period, which makes `mbist_sel_fail` valid
+  from the third edge after a change. A simulation cannot show that
+  bound, and the bench waits four cycles after each change.
+- The bench cannot follow a BIST restart during a run, since the old
+  run's last macro accesses would count against the new one; no run
+  restarts a BIST run in progress.
 - Port clock skew (27.6 ps at SS, limit 50) rests on the clock stages of
   the ECO and the trim round. On the top of RTL 309238f the tree stage
   left `u_reset/rst_n_stage` on a net of the trunk, and the tree stage is
@@ -125,19 +142,14 @@ estimates) and the specification's uncertainty.
   the command draws them; the others have not been checked.
 - The static IR drop of the top is 1.77% on VSS against a limit of 2%;
   VSS has 80 straps and 640 feed points, VDD 85 and 680.
-- The partition's routed utilization is 52.7%, inside the own check's
-  half point around 53% by 0.24 points.
-- `make signoff` has run as one command on built databases, not from an
-  empty build. The rebuilt partition was made with `make part-final
-  part-abstract` and signed off with `make signoff-part`; the top was
-  made with `make unit-final` and signed off with `make -o signoff-part
-  signoff-unit signoff-own SIGNOFF_ARGS=--record`, keeping the
-  partition's run of the same GDS. That run failed `levels`, since the
-  partition's record was older than the RTL change of de7675f, which the
-  partition's bench files read. The partition's run was then repeated
-  alone with `make signoff-part SIGNOFF_ARGS=--record` (SIGNOFF PASS, 27
-  checks), and `signoff run signoff/bm25_unit.toml --only levels` then
-  passed. The top's full run has not been repeated since.
+- The partition's routed utilization was 52.7% on the build of flow
+  aa0bae1, inside the own check's half point around 53% by 0.24 points,
+  and 54.1% on the build of ec1313b (a miss).
+- `make signoff` has not run as one command from an empty build. On the
+  new machine the partition was built from an empty build folder with
+  `make part-final part-abstract` and signed off with `make signoff-part
+  SIGNOFF_ARGS=--record`; the top's last full sign-off ran on the machine
+  before it, with `make -o signoff-part signoff-unit signoff-own`.
 - The top's repair stage after global routing logs a failed repair step
   and goes on (`flow/unit/reroute.tcl`), so a tool error there shows only
   in its log and in the next stage's figures.
@@ -152,10 +164,9 @@ estimates) and the specification's uncertainty.
   `tb/README.md`. One partition mutant (heap stage 11 of `u_part0`) is
   caught only through the random start values of the heap's carry
   registers.
-- The sign-off SDCs cut the paths from `mbist_sel` and to the BIST status
-  pins as static. They rest on the bench, which changes `mbist_sel` only
-  while the status is held and checks that the status pins hold; there is
-  no formal proof. The partition's flow SDC (not sign-off) times `scan_en`
+- The sign-off SDCs cut the paths to the BIST status pins as static. That
+  rests on the bench, which checks that the status pins hold; there is no
+  formal proof. The partition's flow SDC (not sign-off) times `scan_en`
   with a ten-cycle multicycle, as shift runs at 100 MHz.
 - `NODE_ENTRY_W` in the RTL package is declared and not used.
 - Posting latency is exactly at its limit of 15 cycles.
