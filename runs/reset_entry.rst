@@ -101,7 +101,31 @@ detailed route              not recorded         108 min, 0 markers
 power, workload             66.3 mW              66.4 mW
 ==========================  ===================  ===================
 
-PARTITION_C
+The build of flow a77dca8 inserted 3,566 hold buffers after the tree
+and 208 at global routing, routed with 0 markers after eight passes (86
+minutes at 12 threads), swapped 23 cells to SLVT for setup, and closed at
+51,651 cells and 53.0% routed utilization; the floorplan check passes.
+Its sign-off::
+
+   SIGNOFF PASS bm25_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  ===================  ===================
+figure                      flow ec1313b         flow a77dca8
+==========================  ===================  ===================
+setup, sign-off             +15.7 ps             +16.4 ps
+hold, sign-off              +13.3 ps             +4.4 ps (shift, FF)
+hold, func at FF            +13.3 ps             +6.1 ps
+port skew at SS             35.4 ps              42.1 ps
+clock slew at TT            55.3 ps              47.2 ps
+cells                       55,707               51,651
+routed utilization          54.1%                53.0%
+static IR drop              0.37%                0.41%
+power, workload             66.4 mW              66.3 mW
+==========================  ===================  ===================
+
+Flat timing on this partition needs the top, which has not been routed on
+it. The port skew of 42.1 ps leaves 7.9 ps to the limit of 50 ps; it was
+not traced.
 
 Top
 ---
@@ -112,4 +136,5 @@ partition was replaced: setup -4.7 ps at placement (the slice into the
 west sub-beat copy, as on earlier tops), scan chains of 1,983 to 1,984
 flops, and the new paths from ``mbist_sel`` into ``u_status`` at +88.6 ps
 against their one-period bound. It was stopped at the start of its clock
-tree stage.
+tree stage, and started again on the views of the a77dca8 partition; its
+routing is the next work.

@@ -301,3 +301,13 @@ counts the router's markers after detailed routing.
      - not run
      - not run
      - 833.3 x 386.1 um
+   * - :doc:`reset_entry`
+     - ``bm25_part``
+     - 6e57f0f (partition files unchanged)
+     - final stage and sign-off with 18 ps of hold margin, 10 ps more on the SRAMs, and a 15 ps setup swap target (flow a77dca8): SIGNOFF PASS, floorplan check passes
+     - +16.4 (sign-off)
+     - 0
+     - +4.4 (sign-off, shift FF)
+     - 0 (no congestion report written)
+     - 0
+     - 195.75 x 142.83 um, 53.0%

@@ -9,25 +9,27 @@ ten 256x64 SRAMs) is hardened and placed eight times under a top
 (`bm25_unit`) that holds the posting router and the merge tree, 80 SRAMs in
 all.
 
-![bm25_part routed in its new outline, M4 blue, M5 green, M6 red](runs/bm25_part_rebuild.png)
+![bm25_part routed with the flow of a77dca8, M4 blue, M5 green, M6 red](runs/bm25_part_reset_entry.png)
 
-![bm25_unit rebuilt and routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
+![bm25_unit of RTL de7675f, routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
 
-**Status: neither level is signed off on the current RTL and flow.** The
-RTL of commit 6e57f0f changed the top's reset entry of `s_axis`, gave
+**Status: the partition is signed off, the top is not.** The RTL of
+commit 6e57f0f changed the top's reset entry of `s_axis`, gave
 `mbist_mode` one synchronizer for the whole unit and bounded `mbist_sel`
 (runs/reset_entry.rst). The partition's RTL is unchanged. Both levels are
 being built again from an empty build folder with the flow of commit
 a77dca8, which keeps more margin in the partition for flat timing.
 
-- `bm25_part`, flow a77dca8: routing when this README was written; not
-  yet signed off. The build before it, with 28 ps of hold margin on every
-  endpoint (flow ec1313b), passed `signoff run` (SIGNOFF PASS, 27 checks,
+- `bm25_part`, flow a77dca8 (RTL unchanged since c548105): **SIGNOFF
+  PASS**, 27 checks, setup +16.4 ps, hold +4.4 ps (shift, FF), port skew
+  42.1 ps at SS, 53.0% routed utilization. The build before it, with 28
+  ps of hold margin on every endpoint (flow ec1313b), passed `signoff run` (SIGNOFF PASS, 27 checks,
   setup +15.7 ps, hold +13.3 ps) but routed at 54.1% utilization against
   53%, so its extra margin was narrowed to the SRAMs.
 - `bm25_unit` on RTL 6e57f0f: synthesized and placed once on the views of
   that earlier partition (setup -4.7 ps at placement, scan chains of 1,983
-  to 1,984 flops), then stopped; not routed.
+  to 1,984 flops), then started again on the views of the a77dca8
+  partition; not routed or signed off.
 - The last routed top is on RTL de7675f with the flow of commit f24b1ed:
   **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS, hold +1.4 ps at
   FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT, open on four
@@ -42,8 +44,7 @@ reasons that `doc/plan.rst` lists.
 ## Targets and results
 
 Partition figures are from the sign-off run of the partition built with
-the flow of aa0bae1 (RTL c548105 for its files), on the machine that this
-one replaced. Top figures, and flat timing, are from the sign-off runs of
+the flow of a77dca8 (RTL c548105 for its files). Top figures, and flat timing, are from the sign-off runs of
 the top on the RTL of de7675f (flow f24b1ed, trim round included), on that
 machine too. Bench figures are from the RTL of 6e57f0f. Rows that say
 otherwise name their run. Timing at both levels
@@ -53,15 +54,15 @@ estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +6.0 ps, hold +3.9 ps (shift, FF) | sign-off run of the rebuild |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +16.4 ps, hold +4.4 ps (shift, FF; +6.1 ps in func) | sign-off run, flow a77dca8 |
 | clock, `bm25_unit` | 1.0 GHz, no negative slack | setup +9.0 ps at SS (`s_axis_tdata[410]` into `u_slice`), hold +1.4 ps at FF, in every mode | sign-off `slack` |
 | timing in every mode, flat, extracted | no violation | setup -3.7 ps (func and bist, slow, 9 endpoints, 8 inside `u_part6`), hold -3.8 ps (fast, every mode, inside `u_part6`) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 147.0 ps | `scripts/flat_timing.tcl` |
 | static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.6 mW | sign-off `ir` |
-| static IR drop, partition | 1.0% | 0.37% (2.6 mV), with 3 mW on each SRAM | sign-off `ir` of the rebuild |
+| static IR drop, partition | 1.0% | 0.41% (2.9 mV), with 3 mW on each SRAM | sign-off `ir`, flow a77dca8 |
 | clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 47.3 ps; port registers within 27.6 ps of their mean at SS, 20.5 at TT, 17.6 at FF | sign-off `clocks` |
-| clock tree, `bm25_part` | slew at most 60 ps at typical | 54.3 ps; port registers within 34.5 ps of their mean at SS | sign-off run of the rebuild |
-| data pin slew | 320 ps | partition passes (283.1 ps); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
+| clock tree, `bm25_part` | slew at most 60 ps at typical, port registers within 50 ps | 47.2 ps; port registers within 42.1 ps of their mean at SS | sign-off run, flow a77dca8 |
+| data pin slew | 320 ps | partition passes (269.7 ps at SS); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end, or the end of the packet ahead of it, to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
@@ -69,30 +70,30 @@ estimates) and the specification's uncertainty.
 | `s_axis_tready` after reset, after BIST | within 270 and 273 cycles | 267 and 269 | bench |
 | BIST, clean run | at most 3,000 cycles | 2,570 | bench `bist` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
-| partition utilization | 53% | 52.7% routed | `scripts/check_floorplan.py` on the rebuilt partition |
+| partition utilization | 53% | 53.0% routed | `scripts/check_floorplan.py`, flow a77dca8 |
 | top outline and channels | as planned | pass, 833.3 x 386.1 um | `scripts/check_floorplan.py` on the routed top |
-| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check of the rebuild |
+| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check, flow a77dca8 |
 | scan chains, top | 4 own, 32 brought out | 1,982 to 1,983 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
 | four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
 | SLVT share | at most 32% | 2.7% partition, 4.3% top (routed) | floorplan check |
-| power, partition workload | none set | 66.3 mW | sign-off run of the rebuild |
-| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,431 markers of the stock classes set aside by the command | sign-off run of the rebuild |
+| power, partition workload | none set | 66.3 mW | sign-off run, flow a77dca8 |
+| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,369 markers of the stock classes set aside by the command | sign-off run, flow a77dca8 |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
 | routing, `bm25_unit` | clean | 4 markers on `scan_out[12]` (M6 spacing and end of line against `u_part2`) | sign-off `routing` |
 | DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,451 in the 16 stock classes set aside by the command) | sign-off `drc` |
-| gate-level runs, `bm25_part` | pass | pass | sign-off run of the rebuild |
+| gate-level runs, `bm25_part` | pass | pass | sign-off run, flow a77dca8 |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | pass | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 458,000 (50,695 in each partition x 8, 52,391 at the top) | routed databases |
+| cells | about 231,000 | about 465,600 (51,651 in each partition of a77dca8 x 8, and 52,391 at the last routed top) | routed databases |
 
 ## What is open
 
-- Neither level has been laid out and signed off on the RTL of 6e57f0f
-  with the flow of a77dca8. Both builds were started from an empty build
-  folder; the partition's routing and the whole top are the next work,
-  and `signoff/pending` lists the misses of the last top run
-  (runs/reset_entry.rst, runs/rebuild.rst).
+- The top has not been laid out and signed off on the RTL of 6e57f0f
+  with the flow of a77dca8; that is the next work. `signoff/pending`
+  lists the misses of the last top run (runs/rebuild.rst). The partition
+  of a77dca8 passes its sign-off and the floorplan check
+  (runs/reset_entry.rst).
 - Routing at the top: the last run left four router markers on
   `scan_out[12]`, where the trim round's spacing rule made its route jog
   on M6 to within 5 nm of `u_part2`'s obstruction (runs/rebuild.rst).
@@ -142,9 +143,12 @@ estimates) and the specification's uncertainty.
   the command draws them; the others have not been checked.
 - The static IR drop of the top is 1.77% on VSS against a limit of 2%;
   VSS has 80 straps and 640 feed points, VDD 85 and 680.
-- The partition's routed utilization was 52.7% on the build of flow
-  aa0bae1, inside the own check's half point around 53% by 0.24 points,
-  and 54.1% on the build of ec1313b (a miss).
+- The partition's routed utilization is 53.0% on the build of flow
+  a77dca8. It was 54.1% on the build of ec1313b, a miss of the floorplan
+  check.
+- The partition's port registers lie within 42.1 ps of their mean at SS
+  on the build of a77dca8, against 35.4 ps on ec1313b and a limit of
+  50 ps. The rise has not been traced.
 - `make signoff` has not run as one command from an empty build. On the
   new machine the partition was built from an empty build folder with
   `make part-final part-abstract` and signed off with `make signoff-part
