@@ -136,5 +136,10 @@ partition was replaced: setup -4.7 ps at placement (the slice into the
 west sub-beat copy, as on earlier tops), scan chains of 1,983 to 1,984
 flops, and the new paths from ``mbist_sel`` into ``u_status`` at +88.6 ps
 against their one-period bound. It was stopped at the start of its clock
-tree stage, and started again on the views of the a77dca8 partition; its
-routing is the next work.
+tree stage, and started again on the views of the a77dca8 partition. On
+those views the flow's own reports (both corners in one session) read
+-47.9 ps of setup and -38.6 ps of hold after the clock tree stage
+(49,869 cells) and -2.3 ps and +15.4 ps after global routing and its
+repair; no congestion report was written. Its repair after global
+routing, detailed routing, ECO, trim round, final stage and sign-off are
+the next work.

@@ -311,3 +311,13 @@ counts the router's markers after detailed routing.
      - 0 (no congestion report written)
      - 0
      - 195.75 x 142.83 um, 53.0%
+   * - :doc:`reset_entry`
+     - ``bm25_unit``
+     - 6e57f0f
+     - global route on the views of the a77dca8 partition (flow a77dca8); the flow's own report, both corners in one session
+     - -2.3
+     - -5.0
+     - +15.4
+     - no congestion report written
+     - not run
+     - 833.3 x 386.1 um

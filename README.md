@@ -28,8 +28,9 @@ a77dca8, which keeps more margin in the partition for flat timing.
   53%, so its extra margin was narrowed to the SRAMs.
 - `bm25_unit` on RTL 6e57f0f: synthesized and placed once on the views of
   that earlier partition (setup -4.7 ps at placement, scan chains of 1,983
-  to 1,984 flops), then started again on the views of the a77dca8
-  partition; not routed or signed off.
+  to 1,984 flops), then built again on the views of the a77dca8
+  partition through global routing (-2.3 ps of setup and +15.4 ps of hold
+  on the flow's own report); not detail-routed or signed off.
 - The last routed top is on RTL de7675f with the flow of commit f24b1ed:
   **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS, hold +1.4 ps at
   FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT, open on four
