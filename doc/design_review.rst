@@ -103,7 +103,7 @@ First round
        Write data and enable stay registered.
      - ``latency`` (``posting_latency_cycles`` 15, at the limit), and flat
        extracted timing of the SRAM paths: 134.9 ps of setup slack against
-       25 ps, collars included (runs/unit_balance.rst)
+       25 ps, collars included (run record "Unit clock tree balance and first route")
    * - DR-11
      - One sub-beat register within 400 um of every partition must sit east
        of the keep-out, so about 1,130 wires pass the keep-out twice.

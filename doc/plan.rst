@@ -312,21 +312,21 @@ The south rows hold only the south inputs' own port buffers (``BUFx12f``),
 fenced by a region, so that each test input drives a few microns to its
 buffer and the buffer drives the 150 um of M7 to the spine. Without them a
 south input drove that wire from the pin, up to 639 ps of slew at the slow
-corner against the kit's 320 ps (runs/unit_trim.rst). A south output's
+corner against the kit's 320 ps (run record "Trim round on the top after its ECO"). A south output's
 buffer (``BUFx6f``) stands at the spine's edge and drives the wire to its
 pin. The top routes
 signals on M1 to M7, and its grid is an M8 and M9 mesh fed from a bump array
 on M9 at 50 um pitch for each rail, with via stacks through M7 onto each
 partition's M6 straps.
 
-**Routed sizes.** The first routed partition (runs/part_fanout.rst) held
+**Routed sizes.** The first routed partition (run record "Partition with a fanout limit of 40, from an empty build") held
 6,933.4 um2 of standard cells and 124 um2 of taps beside 7,022.4 um2 of
 macros in a core of 189.6 x 136.9 um, 54.2% against the 53% that the
 outline is sized for. Its cells had grown 21% from the scan netlist with
 the hold allowance (5,804.9 um2), more than the middle of the kit's 8 to
 24% that the outline had taken. The outline now takes that 21%, which
 gives a core of 191.4 x 138.5 um (26,515 um2) in an outline of 195.75 x
-142.83 um. Routed in it (runs/rebuild.rst), the partition holds 6,774.9 um2
+142.83 um. Routed in it (run record "Rebuild for the partition outline, the south test pins and the merge keys"), the partition holds 6,774.9 um2
 of cells (49,863) and 125 um2 of taps, 52.5% of the core, since the looser
 placement needed fewer repair and hold buffers. The top's die follows
 from the partition outline, the channels and the spine: 833.3 x 386.1 um
@@ -350,7 +350,7 @@ splits every clock gate into copies of at most 16 registers by placement,
 hangs the register tree's root on the partitions' tree at the arrival it
 needs, and re-hangs each gate, leaf buffer and lone register on a nearby
 net whose arrival puts its registers on that aim. After the tree stage 98% of
-the registers arrive within 125 ps of one another (runs/unit_balance.rst).
+the registers arrive within 125 ps of one another (run record "Unit clock tree balance and first route").
 
 Budgets
 -------
@@ -384,7 +384,10 @@ commit     change                                          reason
 d8ddc06    BIST status bits registered at the top; clock    setup misses of the
            gate enables of the slice and sub-beat copies    routed top's sign-off
            from registers; merge queue data select from     run, up to -129.6 ps
-           the valid flags                                  (runs/rtl_timing.rst)
+           the valid flags                                  (run record "Top-level
+                                                            setup misses traced
+                                                            to RTL and
+                                                            synthesis")
 421edee    BIST status reduced to three registered bits a   scan stitch stopped on
            partition                                        top chains of 2,010
                                                             flops (limit 2,000)

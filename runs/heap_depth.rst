@@ -17,7 +17,7 @@ so ``HEAP_DEPTH`` was set to 16, which brings the total nearest 231,000.
 On RTL 9a2af02 the partition then synthesized to 39,591 cells and placed at
 38,683, with 6,803 flops (chains of 1,700), a die of 194.0 x 141.2 um at
 50.0%, and slow-corner WNS -4.1 ps, TNS -33.5 ps. With the unit's own
-33,929 placed cells (runs/unit_trial.rst) the whole unit is about
+33,929 placed cells (run record "Unit trial placement") the whole unit is about
 8 x 38,683 + 33,929 = 343,000 cells, still 48% over the plan. We did not pad
 or cut function to close that gap. The largest blocks of the partition are
 the intake's 32-entry shift queue with six insertion ports (about 14,000

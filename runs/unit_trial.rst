@@ -26,7 +26,7 @@ gave::
 
 The worst paths run from the register slice through the router's issue
 decode into the two sub-beat copies, the path that took over the removed
-router stage (runs/latency.rst). An earlier run of the same flow with the
+router stage (run record "Posting latency"). An earlier run of the same flow with the
 first partition views (198.8 x 145.8 um) reached -46.6 ps, led by the
 window base add in the merge root.
 
