@@ -124,8 +124,16 @@ power, workload             66.4 mW              66.3 mW
 ==========================  ===================  ===================
 
 Flat timing on this partition needs the top, which has not been routed on
-it. The port skew of 42.1 ps leaves 7.9 ps to the limit of 50 ps; it was
-not traced.
+it. The port skew of 42.1 ps leaves 7.9 ps to the limit of 50 ps. Sign-off
+counts it from the mean clock arrival of all registers, and its earliest
+port register is ``post_data_q[113]``. The probe
+``scripts/port_clock_probe.tcl`` (flow extraction, SS, clock-only view
+constraints; excerpt in ``runs/part_port_clock.txt``) puts the mean of all
+6,803 registers at 319.7 ps and the 400 posting data registers behind the
+port clock gate ``u_port_gate`` at 278.8 to 297.2 ps: that branch has three
+buffer levels under its gate, and most registers sit deeper. What moved it
+from 35.4 ps on the ec1313b build was not separated, since that build's
+database is gone.
 
 Top
 ---

@@ -147,9 +147,16 @@ estimates) and the specification's uncertainty.
 - The partition's routed utilization is 53.0% on the build of flow
   a77dca8. It was 54.1% on the build of ec1313b, a miss of the floorplan
   check.
-- The partition's port registers lie within 42.1 ps of their mean at SS
-  on the build of a77dca8, against 35.4 ps on ec1313b and a limit of
-  50 ps. The rise has not been traced.
+- The partition's port registers lie within 42.1 ps of the mean arrival
+  of all its registers at SS on the build of a77dca8, against 35.4 ps on
+  ec1313b and a limit of 50 ps. The early end is the branch of the port
+  clock gate `u_port_gate`: its 400 posting data registers arrive 278.8 to
+  297.2 ps against a mean of 319.7 ps in `scripts/port_clock_probe.tcl`
+  (flow extraction, SS; `runs/part_port_clock.txt`). What moved the figure
+  from the ec1313b build was not separated. The unit's views write the
+  same all-register mean as their `.latency` figure, although
+  `flow/unit/abstract.tcl` calls it the mean of the port registers: its
+  search from the ports reaches every flop through the scan enable tree.
 - `make signoff` has not run as one command from an empty build. On the
   new machine the partition was built from an empty build folder with
   `make part-final part-abstract` and signed off with `make signoff-part
