@@ -148,6 +148,50 @@ tree stage, and started again on the views of the a77dca8 partition. On
 those views the flow's own reports (both corners in one session) read
 -47.9 ps of setup and -38.6 ps of hold after the clock tree stage
 (49,869 cells) and -2.3 ps and +15.4 ps after global routing and its
-repair; no congestion report was written. Its repair after global
-routing, detailed routing, ECO, trim round, final stage and sign-off are
-the next work.
+repair; no congestion report was written.
+
+Top, routed
+-----------
+
+The chain from the repair after global routing on was run as one
+``make unit-final THREADS=12`` (detailed routing at 14 threads), from the
+database of global routing above:
+
+=================================  ========  =======  ==========================
+stage                              minutes   memory   result
+=================================  ========  =======  ==========================
+repair after global routing        32.9      6.8 GB   -61.7 ps setup, -7.6 ps
+                                                      hold (flow report)
+detailed routing                   85.6      18.6 GB  0 markers after 7 passes
+                                                      (12,659 after the first)
+threshold-voltage swap for slew    1.7       1.8 GB
+ECO: tables, plan, edits, routing  95.7      21.3 GB  0 markers after 8 passes
+=================================  ========  =======  ==========================
+
+The flow's report after the swap stage (both corners in one session) read
+-50.6 ps of setup, on inputs into ``u_slice``. The ECO's one-corner tables,
+which use the sign-off constraints, read -19.9 ps at SS on
+``u_root/base_upper_next[15]``: its path starts at ``u_request_spine``,
+whose clock arrives 184 ps after the capturing register's, crosses three
+long-wire buffers (250 ps) and then an eight-gate AND chain of the window
+base's increment. Next were ``u_root/base_upper_next[14]`` (-10.6 ps) and
+``u_slice/out_data[441]`` (-10.4 ps, through ten hold buffers). The plan
+delayed no clock pin, took 4 hold buffers off failing setup paths, swapped
+13 cells to SLVT and added 160 hold buffers on 148 endpoints. On the ECO's
+routed result the trim round's tables read setup +12.3 ps at SS and hold
++1.1 ps at FF (func and shift) and +9.2 ps at TT, with no setup endpoint
+under 10 ps.
+
+The trim round then added 93 hold buffers, split 14 nets of 90 to 122
+loads into ``BUFx12f`` groups (68 buffers; 9 of them scan enable nets that
+its slew report alone would have left, the new rule of this flow), put
+3 ``BUFx16f`` on clock sinks over 90 ps and 131 south test nets on the
+spacing rule, and routed the top afresh. Its detailed routing went 18,550,
+2,594, 1,417, 86 and 26 markers over its first five passes (29 minutes
+for the first, 11 for the fifth, on one crowded tile at about 1.4 threads'
+worth of processor time), and was stopped there before landing, with the
+session's time nearly spent. The trim round's second routing pass for
+nets left with markers has therefore not run. The top has no final
+database, no sign-off and no flat timing on this RTL yet; ``make
+unit-final THREADS=12`` starts again at the trim round from the ECO's
+database.

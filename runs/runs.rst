@@ -321,3 +321,13 @@ counts the router's markers after detailed routing.
      - no congestion report written
      - not run
      - 833.3 x 386.1 um
+   * - :doc:`reset_entry`
+     - ``bm25_unit``
+     - 6e57f0f
+     - ECO on the detail-routed top (flow a77dca8); the trim round's one-corner tables on the ECO's result, sign-off constraints, flow extraction
+     - +12.3
+     - 0
+     - +1.1 (FF, func and shift)
+     - not reported
+     - 0
+     - 833.3 x 386.1 um

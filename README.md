@@ -16,9 +16,10 @@ all.
 **Status: the partition is signed off, the top is not.** The RTL of
 commit 6e57f0f changed the top's reset entry of `s_axis`, gave
 `mbist_mode` one synchronizer for the whole unit and bounded `mbist_sel`
-(runs/reset_entry.rst). The partition's RTL is unchanged. Both levels are
-being built again from an empty build folder with the flow of commit
-a77dca8, which keeps more margin in the partition for flat timing.
+(run record "Reset entry, the BIST test pins and the partition's
+margins"). The partition's RTL is unchanged. Both levels were built again
+from an empty build folder with the flow of commit a77dca8, which keeps
+more margin in the partition for flat timing.
 
 - `bm25_part`, flow a77dca8 (RTL unchanged since c548105): **SIGNOFF
   PASS**, 27 checks, setup +16.4 ps, hold +4.4 ps (shift, FF), port skew
@@ -26,16 +27,18 @@ a77dca8, which keeps more margin in the partition for flat timing.
   ps of hold margin on every endpoint (flow ec1313b), passed `signoff run` (SIGNOFF PASS, 27 checks,
   setup +15.7 ps, hold +13.3 ps) but routed at 54.1% utilization against
   53%, so its extra margin was narrowed to the SRAMs.
-- `bm25_unit` on RTL 6e57f0f: synthesized and placed once on the views of
-  that earlier partition (setup -4.7 ps at placement, scan chains of 1,983
-  to 1,984 flops), then built again on the views of the a77dca8
-  partition through global routing (-2.3 ps of setup and +15.4 ps of hold
-  on the flow's own report); not detail-routed or signed off.
+- `bm25_unit` on RTL 6e57f0f, flow a77dca8: detail-routed with 0 router
+  markers, then routed afresh by its ECO with 0 markers. On the ECO's
+  result the trim round's one-corner tables (sign-off constraints, flow
+  extraction) read setup +12.3 ps at SS and hold +1.1 ps at FF. The trim round's detailed routing was stopped
+  before landing, after 5 of its passes (26 markers left, about ten
+  minutes a pass at the end), so the top has no final database yet.
+  It has not been signed off, and flat timing has not been run on it.
 - The last routed top is on RTL de7675f with the flow of commit f24b1ed:
   **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS, hold +1.4 ps at
   FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT, open on four
   router markers on `scan_out[12]` and 17 scan enable pins over the slew
-  limit at FF, and failed on `levels` (runs/rebuild.rst). Its databases
+  limit at FF, and failed on `levels` (run record "Rebuild for the partition outline, the south test pins and the merge keys"). Its databases
   were on the machine that this one replaced. The figures in the table
   below that name the top come from that run.
 
@@ -90,21 +93,27 @@ estimates) and the specification's uncertainty.
 
 ## What is open
 
-- The top has not been laid out and signed off on the RTL of 6e57f0f
-  with the flow of a77dca8; that is the next work. `signoff/pending`
-  lists the misses of the last top run (runs/rebuild.rst). The partition
-  of a77dca8 passes its sign-off and the floorplan check
-  (runs/reset_entry.rst).
+- The top of RTL 6e57f0f with the flow of a77dca8 is routed through its ECO (the trim round was stopped in
+  detailed routing)
+  and has not been signed off; its final stage if not done, `make -o
+  signoff-part signoff-unit signoff-own` and flat timing are the next
+  work. Until then `signoff/pending` keeps the misses of the last top run
+  (RTL de7675f). The partition of a77dca8 passes its sign-off and the
+  floorplan check.
 - Routing at the top: the last run left four router markers on
   `scan_out[12]`, where the trim round's spacing rule made its route jog
-  on M6 to within 5 nm of `u_part2`'s obstruction (runs/rebuild.rst).
-  The trim round now routes such nets again without the rule; that pass
-  has not run yet.
+  on M6 to within 5 nm of `u_part2`'s obstruction (run record "Rebuild for the partition outline, the south test pins and the merge keys").
+  The trim round now routes nets left with markers a second time without
+  the rule. That pass has not run: the trim round's first detailed route
+  was stopped before it ended.
 - Data slew at the top: the scan enable net `net5891` (111 loads behind a
   `BUFx24`) read 335.5 ps at FF in the last run, 17 pins over the 320 ps
   limit, while the flow read 253.3 ps on it before the trim round's
   routing. The trim round now splits every scan enable net of over 90
-  loads whatever its slew reads; not yet run.
+  loads whatever its slew reads. On the new top it split 14 nets of 90 to
+  122 loads into `BUFx12f` groups, 9 of them scan enable nets that its
+  slew report alone would have left; whether the pins now pass at FF is
+  for the sign-off run.
 - Flat timing on the last top missed by 3.7 ps of setup (9 endpoints, 8
   inside `u_part6` and one BIST status path from `u_part5` into
   `u_root/stage_data`) and by 3.8 ps of hold inside `u_part6` at the bank
@@ -112,7 +121,7 @@ estimates) and the specification's uncertainty.
   partition now swaps paths under 15 ps of setup to SLVT and gives its
   SRAMs' hold checks 10 ps more margin in the flow. The same 10 ps on
   every endpoint took 5,000 more hold buffers and 54.1% utilization
-  (runs/reset_entry.rst). Neither change has been measured in flat timing.
+  (run record "Reset entry, the BIST test pins and the partition's margins"). Neither change has been measured in flat timing.
 - `mbist_sel` has no synchronizer. Its paths to the selected fail bit's
   register are bounded to one period, which makes `mbist_sel_fail` valid
   from the third edge after a change. A simulation cannot show that
@@ -135,10 +144,10 @@ estimates) and the specification's uncertainty.
   difference hid a hold miss: the flow read +19.1 ps on `scan_in[0]` into
   its first flop where sign-off read -6.5 ps. The partition's flow
   constraints now let inputs arrive 25 ps ahead of the port reference, a
-  margin taken from that one path (runs/rebuild.rst).
+  margin taken from that one path (run record "Rebuild for the partition outline, the south test pins and the merge keys").
 - The partition's ECO script (`flow/backend/eco.tcl`) is not in its
   chain: routing on the old wires left over 600,000 router markers
-  (runs/part_route.rst), as the top's first ECO trial did, which is why
+  (run record "Partition to GDS"), as the top's first ECO trial did, which is why
   the top's ECO and trim round route afresh (about an hour each).
 - The sign-off `drc` ran its deck on 656 of the die's 3,276 windows, as
   the command draws them; the others have not been checked.
@@ -171,7 +180,7 @@ estimates) and the specification's uncertainty.
 - The locked planned sizes (`cells` 54,000 for the partition and 30,000 for
   the top) are twice the specification's estimates of 27,000 and 15,000.
   The design is far over the planned 231,000 cells once clock and hold
-  buffers are in (runs/heap_depth.rst).
+  buffers are in (run record "Heap depth").
 - Two unit-level mutants survive and are argued equivalent in
   `tb/README.md`. One partition mutant (heap stage 11 of `u_part0`) is
   caught only through the random start values of the heap's carry
