@@ -157,9 +157,9 @@ returns window base + 0 to window base + ``HEAP_DEPTH`` - 1, each with score 0.
 All accumulators are zero again once the packet has been sent.
 
 A status read returns a packet of two beats with ``m_axis_tuser`` = 1 and
-``m_axis_tlast`` on the second. With no packet ahead of it and
-``m_axis_tready`` high, its first beat is taken at the sixth rising edge
-after the read's acceptance.
+``m_axis_tlast`` on the second. With no packet ahead of it, no earlier
+beat still waiting in the register slice, and ``m_axis_tready`` high, its
+first beat is taken at the sixth rising edge after the read's acceptance.
 
 ======  ===============  =============================================
 beat    bits             meaning
@@ -196,12 +196,14 @@ weight write directly behind postings        every posting accepted before the w
                                              with the old table, every one after it with the new
 window end directly behind postings          every posting accepted before the window end
                                              counts in that window
-postings behind a window end                 held in the register slice, which takes up to
-                                             two beats behind the window end
-                                             (``s_axis_tready`` low once it is full), until
-                                             the window's scan has finished and every
-                                             partition has acknowledged; they count in the
-                                             next window
+postings behind a window end                 IDF writes, base writes and beats of undefined
+                                             opcodes behind the window end are carried out at
+                                             once. The first other beat waits at the head of
+                                             the register slice, which takes one more beat
+                                             behind it (``s_axis_tready`` low once it is
+                                             full), until the window's scan has finished and
+                                             every partition has acknowledged; postings count
+                                             in the next window
 base write while a merge runs                the running window keeps the base in force when
                                              its window end was accepted; the new base applies
                                              to the next window end

@@ -74,7 +74,7 @@ address of the element.
 | `reset_ready_cycles` | at most 270 | edges from the first that samples `rst_n` high to the first that sees `s_axis_tready` high |
 | `mode_ready_cycles` | at most 273 | the same from the first edge that samples `mbist_mode` low |
 | `bist_restart_cycles` | at most 8 | edges from a new rise of `mbist_start` until `mbist_done` and `mbist_fail` are both low, where one of them was high |
-| `status_read_cycles` | exactly 6 | edges from a status read's acceptance to the taking of its first beat, with no packet ahead and `m_axis_tready` high |
+| `status_read_cycles` | exactly 6 | edges from a status read's acceptance to the taking of its first beat, with no packet ahead of it, no earlier beat still waiting in the register slice, and `m_axis_tready` high |
 
 The latency limit holds for a posting directly behind an unknown opcode too,
 because such a beat has no effect.
