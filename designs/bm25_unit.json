@@ -69,7 +69,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=bist_abort",
-      "+test=reset_entry"
+      "+test=reset_entry",
+      "+test=bist_cut"
     ],
     "timescale": "1ns/1ps"
   },

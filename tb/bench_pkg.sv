@@ -23,6 +23,7 @@ package bench_pkg;
   localparam logic [7:0] OP_LOCATE      = 8'h0f;
   localparam logic [7:0] OP_PROBE_BEHIND = 8'h10;
   localparam logic [7:0] OP_ENTRY       = 8'h11;
+  localparam logic [7:0] OP_BIST_CUT    = 8'h12;
 
   localparam logic [31:0] HEADER_MAGIC = 32'hb25_0001;
 
@@ -52,7 +53,7 @@ package bench_pkg;
   int fault_bit = 0;
   bit fault_value = 1'b0;
 
-  // March C- seen at the macro pins while mbist_mode is high
+  // March C- seen at the macro pins while the collars select their BIST side
   bit march_on = 1'b0;
   bit collar_switching = 1'b0;
   bit march_armed [MACROS_MAX];
@@ -99,12 +100,18 @@ package bench_pkg;
     march_errors = march_errors + 1;
   endfunction
 
-  // The bench clears collar_switching once the collars have taken the new
-  // mbist_mode, and accesses before then are not checked.
-  function automatic void march_mode(bit on);
-    march_on = on;
-    collar_switching = on;
+  // The bench clears collar_switching once the collars have taken their BIST
+  // side, and accesses before then are not checked. It calls march_leave
+  // when they take the functional side again, some edges after mbist_mode
+  // falls, because a run cut short still makes operations until then.
+  function automatic void march_enter();
+    march_on = 1'b1;
+    collar_switching = 1'b1;
     for (int id = 0; id < MACROS_MAX; id++) march_armed[id] = 1'b0;
+  endfunction
+
+  function automatic void march_leave();
+    march_on = 1'b0;
   endfunction
 
   function automatic void march_restart();

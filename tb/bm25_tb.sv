@@ -19,6 +19,7 @@ module bm25_tb;
   localparam int  MODE_READY_MAX         = 273;
   localparam int  RESTART_CLEAR_MAX      = 8;
   localparam int  STATUS_FIRST_BEAT      = 6;
+  localparam int  CUT_DONE_EDGE_MAX      = 7;
 
   // edges of rst_n low, counted from the first that samples it
   localparam int RESET_READY_LOW = 3;
@@ -28,9 +29,10 @@ module bm25_tb;
   localparam int MODE_READY_LOW = 4;
   localparam int MODE_VALID_LOW = 5;
 
-  // The macros take their BIST side from the fourth edge of mbist_mode, and
-  // may still see functional accesses at the first three.
-  localparam int MODE_COLLAR_EDGE = 4;
+  // The macros take their BIST side from the sixth edge of mbist_mode high,
+  // and may still see functional accesses at the first five. They take the
+  // functional side again at the sixth edge of it low.
+  localparam int MODE_COLLAR_EDGE = 6;
 
   localparam int WAIT_LIMIT = 40000;
   localparam int PROBE_SPAN = 24;
@@ -98,6 +100,7 @@ module bm25_tb;
   real last_rise = 0.0;
   int reset_edges = 0;
   int mode_edges = 0;
+  int mode_low_edges = 0;
   bit reset_seen = 1'b0;
   int ready_percent = 100;
 
@@ -142,6 +145,12 @@ module bm25_tb;
   int probes = 0;
   int scan_max = -1;
   int bist_max = -1;
+
+  // BIST runs cut short, timed against the last clean run
+  int clean_done_edge = -1;
+  int cut_runs = 0;
+  int cut_failures = 0;
+  int cut_done_max = -1;
 
   // window ends waiting for their result packet
   longint window_end_at [$];
@@ -256,6 +265,9 @@ module bm25_tb;
     end else begin
       mode_edges <= 0;
     end
+
+    if (mbist_mode) mode_low_edges <= 0;
+    else if (mode_low_edges < MODE_COLLAR_EDGE) mode_low_edges <= mode_low_edges + 1;
   end
 
   // from the end of reset or BIST to s_axis_tready, in edges
@@ -285,6 +297,13 @@ module bm25_tb;
   // BIST side of the collars
   always @(negedge clk) begin
     if (collar_switching && mbist_mode && mode_edges >= MODE_COLLAR_EDGE - 1) collar_switching = 1'b0;
+
+    // The clear sweep is tracked only once the collars are back on the
+    // functional side, so that a BIST write of zeros does not count for it.
+    if (march_on && !mbist_mode && mode_low_edges >= MODE_COLLAR_EDGE - 1) begin
+      march_leave();
+      start_sweep_tracking(1'b0);
+    end
   end
 
   // clear sweep ahead of s_axis_tready
@@ -491,9 +510,10 @@ module bm25_tb;
 
   function automatic void set_mode(bit level);
     mbist_mode = level;
-    march_mode(level);
-    if (level) forget_pending();
-    else start_sweep_tracking(1'b0);
+    if (level) begin
+      march_enter();
+      forget_pending();
+    end
   endfunction
 
   task automatic apply_reset(int cycles, bit hold, logic [511:0] junk_data, logic [7:0] junk_user,
@@ -679,10 +699,124 @@ module bm25_tb;
       if (waited > 4 * BIST_MAX) fail("mbist_done did not rise");
     end
     if (fault_kind == FAULT_NONE && waited > bist_max) bist_max = waited;
+    if (fault_kind == FAULT_NONE) clean_done_edge = waited;
     if (waited < hold) begin
       repeat (hold - waited) next_cycle();
       mbist_start = 1'b0;
     end
+  endtask
+
+  // Edges here count the first that samples mbist_start high as edge 1. The
+  // run starts as run_bist starts one, so a clean run would raise mbist_done
+  // at clean_done_edge, and mbist_mode falls so that fall_edge is the first
+  // edge to sample it low. A wrong run is reported and the sweep goes on.
+  task automatic run_cut(logic [31:0] arg);
+    int hold;
+    int fall_edge;
+    bit completes;
+    int waited;
+    int done_at;
+    int done_fell_at;
+    int fail_at;
+    int sel_fail_at;
+    int scan_from;
+    int scan_to;
+    bit released;
+    bit [UNIT_MACROS-1:0] seen;
+    int fewest;
+    int fewest_id;
+    int most;
+    string problems [$];
+
+    if (clean_done_edge < 0) fail("cut BIST run with no clean run to time it against");
+    hold = int'(arg[23:16]);
+    fall_edge = clean_done_edge + int'($signed(arg[15:0]));
+    completes = (clean_done_edge <= fall_edge + CUT_DONE_EDGE_MAX - 1);
+    status_pins_checked = 1'b0;
+    status_known = 1'b0;
+    mbist_start = 1'b1;
+    march_restart();
+
+    // fail bits are read one by one once the run is over either way
+    scan_from = completes ? clean_done_edge : fall_edge + CUT_DONE_EDGE_MAX - 1;
+    scan_from = scan_from + 1;
+    scan_to = scan_from + SEL_SETTLE * UNIT_MACROS;
+    seen = '0;
+    done_at = -1;
+    done_fell_at = -1;
+    fail_at = -1;
+    sel_fail_at = -1;
+    released = 1'b0;
+    waited = 0;
+    while (!released || waited < scan_to + SEL_SETTLE) begin
+      next_cycle();
+      waited++;
+      if (waited == hold) mbist_start = 1'b0;
+      if (waited == fall_edge - 1) set_mode(1'b0);
+      if (waited >= fall_edge && s_axis_tready) released = 1'b1;
+      if (waited > fall_edge + WAIT_LIMIT) fail("s_axis_tready did not rise after a cut BIST run");
+
+      // pins, once the start has cleared the status of the run before
+      if (waited >= RESTART_CLEAR_MAX) begin
+        if (mbist_done && done_at < 0) done_at = waited;
+        if (!mbist_done && done_at >= 0 && done_fell_at < 0) done_fell_at = waited;
+        if (mbist_fail && fail_at < 0) fail_at = waited;
+        if (mbist_sel_fail && waited < scan_from && sel_fail_at < 0) sel_fail_at = waited;
+      end
+
+      // one macro at a time through mbist_sel
+      if (waited >= scan_from && waited <= scan_to && (waited - scan_from) % SEL_SETTLE == 0) begin
+        if (waited > scan_from) seen[(waited - scan_from) / SEL_SETTLE - 1] = mbist_sel_fail;
+        mbist_sel = waited < scan_to ? 7'((waited - scan_from) / SEL_SETTLE) : 7'd0;
+      end
+    end
+
+    fewest = MARCH_OPS;
+    fewest_id = 0;
+    most = 0;
+    for (int id = 0; id < macro_count; id++) begin
+      if (march_step[id] < fewest) begin
+        fewest = march_step[id];
+        fewest_id = id;
+      end
+      if (march_step[id] > most) most = march_step[id];
+    end
+
+    if (completes) begin
+      if (done_at < 0)
+        problems.push_back($sformatf("mbist_done never rose, expected at edge %0d", clean_done_edge));
+      else if (done_at != clean_done_edge)
+        problems.push_back($sformatf("mbist_done rose at edge %0d, expected %0d", done_at, clean_done_edge));
+      if (done_fell_at >= 0) problems.push_back($sformatf("mbist_done fell at edge %0d", done_fell_at));
+      if (fewest != MARCH_OPS)
+        problems.push_back($sformatf("mbist_done with %s at %0d of the %0d operations",
+                                     macro_path[fewest_id], fewest, MARCH_OPS));
+      if (done_at == clean_done_edge && done_at >= fall_edge && done_at - fall_edge + 1 > cut_done_max)
+        cut_done_max = done_at - fall_edge + 1;
+    end else if (done_at >= 0) begin
+      problems.push_back($sformatf("mbist_done rose at edge %0d in a run cut short", done_at));
+    end
+    if (fail_at >= 0) problems.push_back($sformatf("mbist_fail rose at edge %0d", fail_at));
+    if (sel_fail_at >= 0) problems.push_back($sformatf("mbist_sel_fail high for macro 0 at edge %0d", sel_fail_at));
+    if (seen != '0) problems.push_back($sformatf("fail map %020h on clean macros", seen));
+
+    cut_runs++;
+    if (!stopped)
+      $display("BIST cut: mbist_mode low from edge %0d, clean run done at %0d: done %s, fail %s, fail map %020h, %0d to %0d operations",
+               fall_edge, clean_done_edge, done_at < 0 ? "never" : $sformatf("at %0d", done_at),
+               fail_at < 0 ? "never" : $sformatf("at %0d", fail_at), seen, fewest, most);
+    foreach (problems[i])
+      if (!stopped) $display("ERROR @%0d: cut at edge %0d: %s", edge_count, fall_edge, problems[i]);
+    if (problems.size() > 0) begin
+      cut_failures++;
+      return;
+    end
+
+    status_fails = '0;
+    status_done = completes;
+    status_fail = 1'b0;
+    status_known = 1'b1;
+    status_pins_checked = 1'b1;
   endtask
 
   task automatic check_bist();
@@ -759,6 +893,7 @@ module bm25_tb;
     drain(expect_count);
     repeat (200) next_cycle();
     if (errors > 0) fail("result mismatch");
+    if (cut_failures > 0) fail($sformatf("%0d of %0d cut BIST runs wrong", cut_failures, cut_runs));
     if (stopped) return;
     if (latency_max >= 0) begin
       $display("%0d lone postings written %0d to %0d cycles after acceptance", probes, latency_min, latency_max);
@@ -776,6 +911,11 @@ module bm25_tb;
     if (reset_ready_max >= 0) $display("FIGURE reset_ready_cycles %0d", reset_ready_max);
     if (mode_ready_max >= 0) $display("FIGURE mode_ready_cycles %0d", mode_ready_max);
     if (restart_clear_max >= 0) $display("FIGURE bist_restart_cycles %0d", restart_clear_max);
+    if (cut_done_max >= 0) begin
+      $display("FIGURE bist_cut_done_edge %0d", cut_done_max);
+      if (cut_done_max > CUT_DONE_EDGE_MAX)
+        fail($sformatf("mbist_done rose at edge %0d of mbist_mode low, over %0d", cut_done_max, CUT_DONE_EDGE_MAX));
+    end
     if (status_delay_max >= 0) begin
       $display("status packets taken %0d to %0d edges after the read", status_delay_min, status_delay_max);
       $display("FIGURE status_read_cycles %0d", status_delay_max);
@@ -886,6 +1026,7 @@ module bm25_tb;
         OP_ENTRY: run_entry(arg[0], int'(arg[15:8]), int'(arg[23:16]), data, user);
         OP_BIST_START: run_bist(arg);
         OP_BIST_CHECK: check_bist();
+        OP_BIST_CUT: run_cut(arg);
         OP_FAULT: apply_fault(arg);
         OP_PROBE, OP_LOCATE, OP_PROBE_BEHIND: begin
           run_probe(data, user, int'(arg[15:0]), arg[31:16], op != OP_LOCATE, op == OP_PROBE_BEHIND);

@@ -33,6 +33,7 @@ OP_THROUGHPUT = 0x0E
 OP_LOCATE = 0x0F
 OP_PROBE_BEHIND = 0x10
 OP_ENTRY = 0x11
+OP_BIST_CUT = 0x12
 
 HEADER_MAGIC = 0x0B250001
 FLAG_BIST_STATUS = 1 << 0
@@ -237,6 +238,18 @@ class Case:
 
     def bist_check(self):
         self.record(OP_BIST_CHECK, cycles=700)
+
+    def bist_cut(self, offset, hold=4):
+        """A run started as bist_start starts one, with mbist_mode falling at
+        the edge offset from the one at which the last clean run raised
+        mbist_done. The bench decides from the offset whether the run
+        completes, and checks the status itself."""
+        self.record(OP_BIST_CUT, (offset & 0xFFFF) | (hold << 16), cycles=BIST_CYCLES + SWEEP_CYCLES + 400)
+        self.unit.bist(aborted=True)
+        self.bist_status = "checked"
+        self.collect()
+        self.loaded = {}
+        self.idf = {}
 
     def fault(self, kind, partition=0, which=0, address=0, bit=0, value=0):
         arg = kind | (partition << 2) | (which << 5) | (address << 8) | (bit << 16) | (value << 22)
@@ -706,6 +719,29 @@ def case_bist_abort():
     return case
 
 
+def case_bist_cut():
+    case = Case("bist_cut", 112)
+    case.reset()
+
+    # Every run starts four cycles after mbist_mode rises, the least allowed.
+    case.mode(1)
+    case.idle(4)
+    case.bist_start()
+    case.bist_check()
+    case.mode(0)
+    case.status_read()
+
+    # A run still completes if mbist_done rises by the seventh edge of
+    # mbist_mode low, so the fall is swept across that bound.
+    for offset in range(-12, 3):
+        case.mode(1)
+        case.idle(4)
+        case.bist_cut(offset)
+    case.status_read()
+    case.finish()
+    return case
+
+
 def case_reset_entry():
     case = Case("reset_entry", 111)
     case.reset()
@@ -737,6 +773,7 @@ CASES = {
     "bist_fault": case_bist_fault,
     "bist_abort": case_bist_abort,
     "reset_entry": case_reset_entry,
+    "bist_cut": case_bist_cut,
 }
 
 

@@ -35,6 +35,7 @@ cell of one macro stuck at 0 or 1.
 | `+test=bist` | a clean BIST run; `bist_cycles`, the 80 fail bits on `mbist_sel_fail`, and status reads before and after |
 | `+test=bist_fault` | a stuck cell in bank 5 of `u_part2`, in each weight table of `u_part6` and then in all 80 macros, seen on `mbist_sel_fail`, `mbist_fail` and in the status read, and the status cleared by the next start and by reset |
 | `+test=bist_abort` | BIST entered during a window's scan, BIST stopped part way with an open window, then a scored window from clean banks |
+| `+test=bist_cut` | a clean BIST run that gives the edge at which `mbist_done` rises, then 15 runs with `mbist_mode` falling from 12 edges before that edge to 2 after it; `mbist_done` must rise at the clean run's edge if that is at most the seventh edge of `mbist_mode` low and never otherwise, with `mbist_fail` and all 80 fail bits on `mbist_sel_fail` low; `bist_cut_done_edge` and a status read at the end |
 | `+test=reset_entry` | unknown opcodes offered in every cycle through a reset of eight cycles, and then through eight cycles of `mbist_mode` with no run, each once from an idle unit and eight times with its first edge one to eight edges after a status read, so that the status packet meets the edge from which `m_axis_tvalid` must be low; `reset_ready_cycles`, `mode_ready_cycles`, `status_read_cycles` |
 
 A window of random documents shows only the first two or three entries of
@@ -56,14 +57,24 @@ counted from the first one that samples `rst_n` low or `mbist_mode` high.
 - `s_axis_tready` stays low until every bank has been written with zero at all 256 words, and no weight table is written by the reset sweep,
 - a beat offered on `m_axis` is held unchanged until it is taken,
 - `mbist_done`, `mbist_fail` and `mbist_sel_fail` are low after reset and hold the last checked BIST status, and a new start clears `mbist_done` and `mbist_fail` by its eighth edge,
-- from the fourth edge of `mbist_mode` high, every enabled cycle of a macro is the next March C- operation of its run (the address, read or write, and the all-zero or all-one word), no macro is enabled before a start or after its last operation, and every macro has made all 2,560 operations when `mbist_done` is checked,
+- from the sixth edge of `mbist_mode` high to the fifth edge of it low, every enabled cycle of a macro is the next March C- operation of its run (the address, read or write, and the all-zero or all-one word), no macro is enabled before a start or after its last operation, and every macro has made all 2,560 operations when `mbist_done` is checked,
 - a run that misses one of the limits below prints `BENCH FAIL`.
 
-The macros take their BIST side's enable and address from the fourth edge
-of `mbist_mode`, so a macro may still see functional accesses at the first
-three. The March C- elements that may run either
+The macros take their BIST side's enable and address from the sixth edge
+of `mbist_mode` high, so a macro may still see functional accesses at the
+first five. After `mbist_mode` falls, the engines may still make operations
+at the first five edges, and the bench follows them as part of the run. The
+clear sweep is tracked from the sixth edge, so that a BIST write of zeros
+does not count as a cleared word. The March C- elements that may run either
 way (the first w0 and the last r0) take their direction from the first
 address of the element.
+
+A BIST run has no fixed length in the interface, so `bist_cut`
+takes the done edge from its clean run and starts every later run in the
+same way, with `mbist_start` rising four cycles after `mbist_mode`, the
+least allowed, and held for four. Its edges count the first that samples `mbist_start` high as edge 1.
+A wrong run of the sweep is reported with its `ERROR` lines, and the sweep
+goes on to the end before the bench fails.
 
 | figure | limit | measured as |
 |---|---|---|
@@ -74,6 +85,7 @@ address of the element.
 | `reset_ready_cycles` | at most 270 | edges from the first that samples `rst_n` high to the first that sees `s_axis_tready` high |
 | `mode_ready_cycles` | at most 273 | the same from the first edge that samples `mbist_mode` low |
 | `bist_restart_cycles` | at most 8 | edges from a new rise of `mbist_start` until `mbist_done` and `mbist_fail` are both low, where one of them was high |
+| `bist_cut_done_edge` | at most 7 | the edge at which `mbist_done` rises in a run that completes after `mbist_mode` falls, counting the first edge that samples it low as edge 1 |
 | `status_read_cycles` | exactly 6 | edges from a status read's acceptance to the taking of its first beat, with no packet ahead of it, no earlier beat still waiting in the register slice, and `m_axis_tready` high |
 
 The latency limit holds for a posting directly behind an unknown opcode too,
@@ -103,8 +115,9 @@ was loaded at the edge before (from stage A, or from a sweep request), except
 for the zero write of the scan, which comes two edges after its request. The
 scan serves bank b at steps 32w + 4b and `sweep_word` changes only every 32
 steps, so the reload in between takes the same word. The one cycle that
-differs is the first after `mbist_mode` falls, when `write_pending` can still
-be high from a BIST write and the collar writes BIST data to `write_address`.
+differs is the first after the collars return to their functional side,
+when `write_pending` can still be high from a BIST write and the collar writes
+BIST data to `write_address`.
 The clear sweep that follows writes zero to every word before
 `s_axis_tready` rises, so the stray word is never read.
 
