@@ -268,16 +268,18 @@ stay high for at least 8 cycles and low for at least 8 cycles. The unit
 synchronizes it once, in two flops. The router, the merge tree and the BIST
 start take that level directly, and every partition takes it through one
 register, as it takes ``rst_n``, so all eight see each change at the same
-edge. While it is high the collars select their BIST side and the functional
-logic of the router, the partitions and the merge tree is held in reset, but
-BIST logic and BIST status are not. Counting edges from the first that
-samples ``mbist_mode`` high, ``s_axis_tready`` is low from the fourth and
+edge. Each partition synchronizes its copy again, and its BIST engine and
+collars take that one level, so both change at the same edge. While it is
+high the collars select their BIST side and the functional logic of the
+router, the partitions and the merge tree is held in reset, but BIST logic
+and BIST status are not. Counting edges from the first that samples
+``mbist_mode`` high, ``s_axis_tready`` is low from the fourth and
 ``m_axis_tvalid`` from the fifth, and the macros take their BIST side's
-enable and address from the fourth. A macro may therefore still take a
-functional access at the first three edges. In the same way, after
-``mbist_mode`` falls, the macros take their functional side from the fourth
-edge that samples it low, so a run cut short may make BIST operations at the
-first three. A window that is open when ``mbist_mode``
+enable and address from the sixth. A macro may therefore still take a
+functional access at the first five edges. In the same way, after
+``mbist_mode`` falls, the engines stop and the macros take their functional
+side at the sixth edge that samples it low, so a run cut short may make BIST
+operations at the first five. A window that is open when ``mbist_mode``
 rises is lost, and a result packet in progress may end without ``tlast``.
 
 A rising edge of ``mbist_start`` with ``mbist_mode`` high starts March C-
@@ -291,10 +293,13 @@ the run and clears the status: ``mbist_done`` and ``mbist_fail`` fall within
 8 cycles of the rising edge, and a run that ends in those cycles may raise
 ``mbist_done`` until then. A reset stops a run in progress, and
 ``mbist_done`` stays low until the next start. A run cut short by
-``mbist_mode`` falling never sets ``mbist_done``, and its fail bits are not
-meaningful. ``mbist_sel_fail`` shows the fail bit of macro ``mbist_sel`` (0
-for an index of 80 or more) from the third rising edge after ``mbist_sel``
-changes, and a status read returns all of them.
+``mbist_mode`` falling never sets ``mbist_done``, and its fail bits count
+only the reads that reached the macros. A run completes at the edge that
+compares its last read, and it can still do so at the fifth edge that
+samples ``mbist_mode`` low. ``mbist_done`` then rises two edges later, by
+the seventh at the latest. ``mbist_sel_fail`` shows the fail bit of macro
+``mbist_sel`` (0 for an index of 80 or more) from the third rising edge
+after ``mbist_sel`` changes, and a status read returns all of them.
 
 When ``mbist_mode`` falls, each partition writes zero to every accumulator
 word through the functional side of its collars and acknowledges, as after
@@ -329,9 +334,10 @@ port               dir  width  function
 ``scan_en``        in   1
 ``scan_in``        in   4
 ``scan_out``       out  4
-``mbist_mode``     in   1      collar select and functional reset; in the unit, the registered copy
-                                  of its synchronized ``mbist_mode``, passed through the partition's
-                                  own two-flop synchronizer
+``mbist_mode``     in   1      BIST mode; in the unit, the registered copy of its synchronized
+                                  ``mbist_mode``. The partition synchronizes it again in two flops,
+                                  and the collar selects, the BIST engine and the functional reset
+                                  take that level
 ``mbist_start``    in   1      one-cycle start pulse, already synchronized by the unit
 ``mbist_done``     out  1
 ``mbist_fail``     out  10     fail bit of macro *j*

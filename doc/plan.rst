@@ -216,10 +216,11 @@ shift   10 ns     ``scan_en`` = 1, ``mbist_mode`` = 0     scan chains at 100 MHz
 bist    1.0 ns    ``scan_en`` = 0, ``mbist_mode`` = 1     BIST engines through the collars into the macros
 ======  ========  ======================================  ===========================================
 
-The partition's sign-off holds ``mbist_mode`` as the table gives. The top
-holds it only in ``shift``: in ``func`` and ``bist`` its one load is the
-reset block's synchronizer, and the partitions take the mode from
-registers, so both sides of every collar are timed there.
+The partition's sign-off holds ``mbist_mode`` as the table gives, but its
+one load is the partition's own synchronizer, and the collars and the BIST
+engine take the mode from that register, so both sides of every collar are
+timed in every mode. The top holds it only in ``shift``. In ``func`` and
+``bist`` its one load is the reset block's synchronizer.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 5% on-chip variation on cells and nets, 10% on the typical-only
@@ -252,7 +253,10 @@ Memory BIST runs March C- (10 operations a word, 2,560 cycles for 256 words)
 on all 80 macros at once from one start. ``mbist_mode`` switches every
 collar to its partition's BIST engine. It passes one two-flop synchronizer
 at the top, and the partitions take the synchronized level through one
-register a column, so all eight change mode at the same edge. A rising
+register a column, so all eight change mode at the same edge. Each
+partition synchronizes it again, and its collars and BIST engine take that
+one level, so a run stopped by ``mbist_mode`` issues nothing that the
+collars no longer pass to the macros. A rising
 ``mbist_start`` passes through a two-flop synchronizer at the top and reaches
 all eight partitions after the same number of register stages. Each collar
 compares read data and keeps a sticky fail bit. A clean run must finish

@@ -10,7 +10,7 @@ module acc_bank
   input  logic                                   func_reset,
   input  logic                                   test_reset,
   input  logic                                   scan_en,
-  input  logic                                   mbist_mode,
+  input  logic                                   mode_sync,
 
   input  logic [LANES-1:0]                       push,
   input  logic [LANES-1:0][BANK_ENTRY_W-1:0]     push_data,
@@ -199,7 +199,7 @@ module acc_bank
     .clk             (clk),
     .test_reset      (test_reset),
     .scan_en         (scan_en),
-    .mbist_mode      (mbist_mode),
+    .mode_sync       (mode_sync),
     .func_ce         (func_ce),
     .func_address    (func_address),
     .func_write_next (func_write_next),

@@ -12,7 +12,7 @@ module score_lane
   input  logic                      func_reset,
   input  logic                      test_reset,
   input  logic                      scan_en,
-  input  logic                      mbist_mode,
+  input  logic                      mode_sync,
 
   input  logic                      take,
   input  logic [INTAKE_ENTRY_W-1:0] posting,
@@ -105,7 +105,7 @@ module score_lane
     .clk             (clk),
     .test_reset      (test_reset),
     .scan_en         (scan_en),
-    .mbist_mode      (mbist_mode),
+    .mode_sync       (mode_sync),
     .func_ce         (func_ce),
     .func_address    (func_address),
     .func_write_next (weight_write),

@@ -5,7 +5,7 @@ module sram_collar
   input  logic                   clk,
   input  logic                   test_reset,
   input  logic                   scan_en,
-  input  logic                   mbist_mode,
+  input  logic                   mode_sync,
 
   input  logic                   func_ce,
   input  logic [SRAM_ADDR_W-1:0] func_address,
@@ -36,6 +36,8 @@ module sram_collar
   logic [SRAM_ADDR_W-1:0] sram_address;
 
   // BIST command stage
+  // A read is compared only if the select still gave it to the macro, so
+  // that a run stopped by mbist_mode falling counts no read that was lost.
   always_ff @(posedge clk) begin
     if (test_reset) begin
       bist_ce_q   <= 1'b0;
@@ -44,7 +46,7 @@ module sram_collar
     end else begin
       bist_ce_q   <= bist_ce;
       check_issue <= bist_ce & ~bist_write;
-      check_now   <= check_issue;
+      check_now   <= check_issue & mode_sync;
     end
   end
 
@@ -58,14 +60,14 @@ module sram_collar
   always_ff @(posedge clk) begin
     if (test_reset) begin
       write_pending <= 1'b0;
-    end else if (mbist_mode) begin
+    end else if (mode_sync) begin
       write_pending <= bist_write;
     end else begin
       write_pending <= func_write_next;
     end
   end
 
-  assign data_enable = mbist_mode | func_write_next;
+  assign data_enable = mode_sync | func_write_next;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -75,7 +77,7 @@ module sram_collar
   );
 
   always_ff @(posedge data_clk) begin
-    if (mbist_mode) begin
+    if (mode_sync) begin
       write_data <= {SRAM_DATA_W{bist_data}};
     end else begin
       write_data <= func_wdata_next;
@@ -83,8 +85,8 @@ module sram_collar
   end
 
   // address and enable select after the registers
-  assign sram_ce      = mbist_mode ? bist_ce_q : func_ce;
-  assign sram_address = mbist_mode ? bist_address_q : func_address;
+  assign sram_ce      = mode_sync ? bist_ce_q : func_ce;
+  assign sram_address = mode_sync ? bist_address_q : func_address;
 
   sram_256x64 u_sram (
     .clk   (clk),

@@ -66,7 +66,7 @@ load_ff = 5.0
 [[crossing]]
 scheme = "static"
 from = ["mbist_mode"]
-reason = "test mode pin, held by case analysis in every mode; it selects the collar side directly and, through a two-flop synchronizer, holds the functional logic and starts the clear sweep; in the unit it is a registered copy of the unit's one synchronized mbist_mode, so all eight partitions see each change at the same edge"
+reason = "test mode pin, held by case analysis in every mode, so no crossing is found to check; it enters only a two-flop synchronizer, whose output selects the collar side, starts and stops the BIST engine, holds the functional logic and starts the clear sweep; in the unit it is a registered copy of the unit's one synchronized mbist_mode, so all eight partitions see each change at the same edge"
 
 # power at the BIST case, fed over the M6 supply pins
 [power]
