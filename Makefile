@@ -52,7 +52,7 @@ test: model-test function early floorplan-check
 # check reads the partition's result on the same GDS, and each partition
 # copy counts in the top's power with that run's figure: started side by
 # side, the top failed levels and its power read 18.6 mW for 548.5
-# (runs/unit_eco.rst). SIGNOFF_ARGS passes options such as --record to both.
+# (run record "Timing ECO on the routed top"). SIGNOFF_ARGS passes options such as --record to both.
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_STEP = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
 # A sign-off run ends 0 on SIGNOFF OPEN too, so its verdict line decides:

@@ -23,7 +23,7 @@ set_load 5.0 [all_outputs]
 # Fanout is held to 40 loads, so that repair splits wide nets into trees.
 # One 60-load net, spread over 39 x 15 um with about 300 vias, reached
 # 338 ps of slew at the fast corner on the routed partition while its
-# global-route estimate stayed inside the limit (runs/part_margin.rst).
+# global-route estimate stayed inside the limit (run record "Partition rebuilt from an empty build, with repair margins at global route").
 set_max_fanout 40 [current_design]
 
 # on-chip variation
@@ -39,7 +39,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # The earliest input is 25 ps ahead of the sign-off constraints' edge. On
 # the routed partition the port reference here arrived 11.6 ps later at the
 # slow corner than sign-off's in shift, and scan_in[0] into its first flop
-# read +19.1 ps of hold here and -6.5 ps at sign-off (runs/rebuild.rst).
+# read +19.1 ps of hold here and -6.5 ps at sign-off (run record "Rebuild for the partition outline, the south test pins and the merge keys").
 set outside [at_mean_arrival clk]
 set early_input -25
 set inputs [get_ports {rst_n post_valid post_cfg post_mask* post_data* post_idf* res_ready}]
@@ -66,10 +66,9 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# mbist_mode is static while a mode runs, and the sign-off constraints hold
-# it by case analysis. It stays free here so that both sides of the collars
-# are timed, and its own paths, into the synchronizer and the collar
-# selects, are only bounded to one period, as for an asynchronous input.
+# mbist_mode enters only the two-flop synchronizer, whose output drives the
+# collar selects and the BIST engine as a register. The pin's own path is
+# bounded to one period, as for an asynchronous input.
 set_input_delay -clock clk 0 [get_ports mbist_mode]
 set_max_delay -ignore_clock_latency -from [get_ports mbist_mode] 1000
 set_false_path -hold -from [get_ports mbist_mode]

@@ -33,7 +33,7 @@ endif
 # floorplan
 # The outline holds the cells at 53% once scan, hold buffers at the macro
 # pins (about 270 um2) and the growth to routing are in. The growth is the
-# 21% that the routed partition of runs/part_fanout.rst showed, mostly hold
+# 21% that the routed partition of run record "Partition with a fanout limit of 40, from an empty build" showed, mostly hold
 # buffers; the middle of the kit's 8 to 24% left that partition at 54.2%.
 # A core margin of 2.16 um keeps the rows and the M4 tracks on one grid, so
 # the macros' pins stay on track.
@@ -74,7 +74,7 @@ export PART_SLEW_TARGET := 300
 # Paths under this setup slack on the routed partition take SLVT cells
 # (flow/backend/setup_swap.tcl). Flat timing of the top read setup inside
 # a partition 9.7 ps worse than the partition alone (-3.7 against +6.0 ps
-# with a target of 5 ps, runs/rebuild.rst).
+# with a target of 5 ps, run record "Rebuild for the partition outline, the south test pins and the merge keys").
 export PART_SETUP_TARGET := 15
 # margins, in percent of the limits, of the repair at global route
 export PART_SLEW_MARGIN := 10
@@ -234,7 +234,7 @@ $(PART)/5_2_route.odb: $(PART)/5_2_route.stamp
 
 # timing ECO on the routed database
 # Not yet in the chain to the final stage: its first run on the partition
-# left over 600,000 router markers (runs/part_route.rst).
+# left over 600,000 router markers (run record "Partition to GDS").
 $(PART)/5_3_eco.stamp: $(PART)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(OPENROAD_VERSION) --text "eco hold $(PART_ECO_HOLD_MARGIN) $(PART_BACKEND_SETTINGS)" $(PART)/5_2_route.odb \
 	  flow/backend/eco.tcl $(PART_BACKEND)

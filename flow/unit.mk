@@ -22,13 +22,13 @@ endif
 # of an unrouted partition are for trials only: those of its global route
 # gave a mean clock arrival at the port registers of 204.1 ps at the slow
 # corner against 301.5 ps routed, and a top balanced to them missed hold
-# at the partition pins (runs/unit_views.rst).
+# at the partition pins (run record "Top on early partition views, routed and signed off, and a second top on the routed partition's views").
 UNIT_PART_STAGE ?= 6_final
 UNIT_PART_DB := $(BUILD)/bm25_part/$(UNIT_PART_STAGE).odb
 UNIT_CORNERS := slow typical fast
 
 # synthesis
-# ABC's delay target in ps, well under the period (runs/rtl_timing.rst)
+# ABC's delay target in ps, well under the period (run record "Top-level setup misses traced to RTL and synthesis")
 export UNIT_ABC_DELAY := 350
 
 # floorplan

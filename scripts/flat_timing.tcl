@@ -112,7 +112,7 @@ for {set index 0} {$index < $partitions} {incr index} {
 # The top's sign-off reads the partitions as macros, so its port delays
 # count from the top register nearest the mean clock arrival of the top's
 # own registers. Read flat, the partitions' registers would move that mean
-# by about 19 ps (runs/unit_eco.rst), so the SDC is read with the same
+# by about 19 ps (run record "Timing ECO on the routed top"), so the SDC is read with the same
 # choice made among the top's registers only.
 proc top_reference {clock} {
   set_propagated_clock [all_clocks]

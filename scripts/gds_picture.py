@@ -6,7 +6,7 @@ usage: $PYTHON_EXE scripts/gds_picture.py LAYOUT.gds OUT.png [--width PX] [--lay
 Reads the layout with the KLayout module and the platform's layer
 properties ($FLOW_HOME/platforms/asap7/KLayout/asap7.lyp, read in place),
 shows only the named metal layers (default M2 to M9) and writes the whole
-top cell at the given width. The routed pictures of runs/unit_final.rst
+top cell at the given width. The routed pictures of run record "Top on the routed partition's views with the second power grid"
 are made with it; scripts/layout_boxes.py and scripts/layout_picture.py
 draw a database's cells by kind instead.
 """

@@ -105,7 +105,7 @@ proc nearest_leaf {iterm} {
 # Each SRAM gets a buffer of its own beside its clock pin, a copy of the
 # leaf's buffer driven from the leaf's input. Hung on the leaf itself, the
 # SRAM pin and its wire pushed the leaf's flops over the 60 ps clock slew
-# limit (runs/part_route.rst).
+# limit (run record "Partition to GDS").
 set block [ord::get_db_block]
 foreach iterm $sram_clock_pins {
   set leaf [nearest_leaf $iterm]
@@ -137,11 +137,13 @@ report_corners $build/4_1_cts_timing.rpt
 
 # repair at both corners
 # Hold gets a margin because the flat run with both levels reads a
-# partition's hold paths a few ps worse than the partition alone.
+# partition's hold paths a few ps worse than the partition alone. The
+# partition takes about 11,700 hold buffers here, and the repair's default
+# cap stopped it at 8,893 with RSZ-0060, so the cap is raised.
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(LEVEL_HOLD_MARGIN) -max_buffer_percent 40
 global_connect
 
 # legal placement

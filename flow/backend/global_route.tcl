@@ -20,7 +20,7 @@ report_corners $build/5_1_grt_before_repair.rpt
 # repair on global-route parasitics
 # The slew margin leaves room for the routed wire: the partition's routed
 # data pin slew came out up to 2.3 ps over the limit on a 60-load net that
-# repair at this stage had passed with no margin (runs/part_tree.rst).
+# repair at this stage had passed with no margin (run record "Partition tree with SRAM clock buffers").
 global_route -start_incremental
 repair_design -slew_margin $::env(LEVEL_SLEW_MARGIN) -cap_margin $::env(LEVEL_CAP_MARGIN)
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"

@@ -2,7 +2,7 @@
 # A swap to the SLVT twin keeps each cell's footprint and pins, so the
 # routing stands as it is and only the GDS changes. The repair at global
 # route left a few weak drivers on 60 to 75 um nets that extraction reads
-# over the limit (runs/part_tree.rst). The swaps are written to a list,
+# over the limit (run record "Partition tree with SRAM clock buffers"). The swaps are written to a list,
 # and flow/backend/slew_apply.tcl makes them on a fresh copy of the routed
 # database, because extraction drops the router's patches from the one in
 # memory.

@@ -40,9 +40,11 @@ if {$step >= 4} {
 
 write_timing_model -library_name bm25_part_$corner -cell_name bm25_part $views/bm25_part_$corner.lib
 
-# mean clock arrival at the port registers
+# mean clock arrival at the registers behind the signal pins
 # The unit's tree aims its own registers at the partition clk pin's arrival
-# plus this figure, so that paths across the boundary see little skew.
+# plus this figure, so that paths across the boundary see little skew. The
+# search reaches nearly every register through the scan enable's buffer
+# tree, so the figure is close to the mean over all registers.
 # Registers count through up to eight buffers: with the partition's hold
 # margin at 18 ps, hold buffers stand in chains between most input pins and
 # their registers, and a limit of four found 84 registers behind 9 pins.

@@ -101,11 +101,11 @@ for number in range(1, 8):
 # Rows in the spine and under the south test pins
 # With rows everywhere, repair and hold buffers filled the 10 um channels
 # and the margins, where the partitions' pins and blockages leave almost no
-# tracks, and global routing overflowed there (runs/unit_route.rst). So the
+# tracks, and global routing overflowed there (run record "Unit scan, clock tree and routing"). So the
 # channels get no rows, and the south margin only a short band under each
 # group of test pins, for the port buffers. Without it, each south input
 # drove about 150 um of M7 to a buffer in the spine, 639 ps of slew at the
-# slow corner (runs/unit_trim.rst).
+# slow corner (run record "Trim round on the top after its ECO").
 pin_groups = []
 for column in range(columns):
     test_pins = [iterm.getBBox() for iterm in parts[column].getITerms()

@@ -3,7 +3,7 @@
 # insertion delay and balances their clock pins against the partitions'
 # clk pins, whose views carry the partitions' own 323 ps. Every gated
 # register then arrives a gate and a subtree later than the free ones
-# (700 to 1000 ps against 600 to 800 in runs/unit_route.rst). Here each
+# (700 to 1000 ps against 600 to 800 in run record "Unit scan, clock tree and routing"). Here each
 # clock gate, and each leaf buffer of the free registers, moves its clock
 # input to a nearby net of the ungated tree whose arrival puts its
 # registers where the partitions' port registers are.
@@ -367,7 +367,7 @@ proc share_trunk {} {
 # The tree builder clusters sinks by place alone, so one leaf clocks port
 # registers and others together, and the balancing aims a leaf at one
 # group only. At the top's tree stage the port registers then spread from
-# 590 to 827 ps around a mean of 733 (runs/rtl_timing.rst), and sign-off
+# 590 to 827 ps around a mean of 733 (run record "Top-level setup misses traced to RTL and synthesis"), and sign-off
 # holds them to 50 ps of their mean. Here each clock gate whose registers
 # are mostly port registers, and each port register hung straight on the
 # tree, moves to a new leaf buffer that clocks only its own kind: gates

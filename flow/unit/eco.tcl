@@ -10,7 +10,7 @@
 # Cells that the ECO does not add are locked while the new ones are
 # legalized. Detailed routing then starts afresh on all the guides: on the
 # routed top, the router given the old wires and every net's guide stood at
-# 835,442 markers halfway through its first pass (runs/unit_eco.rst).
+# 835,442 markers halfway through its first pass (run record "Timing ECO on the routed top").
 source flow/backend/level.tcl
 load_level $build/5_3_slew.odb
 set block [ord::get_db_block]
@@ -60,7 +60,7 @@ proc centre {pins} {
 # 1. clock stages
 # Each pin gets a chain of its own beside it. Chains shared by up to four
 # pins, placed at their centre, moved the clocks of one block by 22 to 52 ps
-# at SS for one stage in the first run of this stage (runs/unit_eco.rst).
+# at SS for one stage in the first run of this stage (run record "Timing ECO on the routed top").
 set clock_buffers 0
 foreach {name count} $clock_requests {
   set pin [get_pins $name]

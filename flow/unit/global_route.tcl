@@ -1,8 +1,8 @@
 # Global route of the unit: the shared stage, with the repair on placement
 # parasitics and no incremental route
 # The incremental route around the repair first ended with a false 1.9
-# million overflow (runs/unit_balance.rst) and then stopped on GRT-0229, an
-# edge usage of 65,535 (runs/rtl_timing.rst). The repair here reads
+# million overflow (run record "Unit clock tree balance and first route") and then stopped on GRT-0229, an
+# edge usage of 65,535 (run record "Top-level setup misses traced to RTL and synthesis"). The repair here reads
 # placement parasitics instead, and the reroute stage routes the whole
 # design again afterwards.
 set unit_routes_stale 0

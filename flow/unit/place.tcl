@@ -46,10 +46,10 @@ buffer_ports
 # lower partitions (a synchronizer and two inverters, in a trial on the
 # routed top's netlist). Each of these buffers drives about 150 um of M7 to
 # the spine. The placement estimate left them all at BUFx2, which drove up
-# to 625 ps of slew once routed (runs/rebuild.rst), so they start at
+# to 625 ps of slew once routed (run record "Rebuild for the partition outline, the south test pins and the merge keys"), so they start at
 # BUFx12f. An output's buffer stays in the spine, where it drives the wire
 # to its pin, as BUFx6f: at BUFx3 two of them were just over the slew
-# limit (runs/unit_trim.rst). clk has no port buffer.
+# limit (run record "Trim round on the top after its ECO"). clk has no port buffer.
 set region [odb::dbRegion_create $block south_inputs]
 $region setRegionType EXCLUSIVE
 foreach row [$block getRows] {

@@ -1,7 +1,7 @@
 # Global route of the unit again, from scratch, after the repair
 # The incremental route that closes the repair left 1.9 million units of
 # overflow on M4 to M6, with single edges at 65,525, while a full route of
-# the same database has none (runs/unit_balance.rst). Detailed routing
+# the same database has none (run record "Unit clock tree balance and first route"). Detailed routing
 # takes this stage's guides.
 source flow/backend/level.tcl
 load_level $build/5_1_grt.odb
@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M4-$top $::env(LEVEL_ADJUST_HIGH)
 # the next width that the layer's width table allows, kept their slew
 # down, but M7 allows rectangles only (LEF58_RECTONLY), and the wide wires
 # with their vias left 255 Rect Only markers on M7 that the router did not
-# clear from its fifth pass on (runs/unit_views.rst). The nets now route
+# clear from its fifth pass on (run record "Top on early partition views, routed and signed off, and a second top on the routed partition's views"). The nets now route
 # at the default width, and their slew stands in the sign-off's
 # electrical check until the pins move.
 set block [ord::get_db_block]
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 # Repair on the routed estimate
 # The global-route stage repairs on placement parasitics, which hid most of
 # what the routed estimate shows: -36.9 ps of setup there read -194.1 ps
-# on the first full route here (runs/unit_clock.rst). This round routes the
+# on the first full route here (run record "Top clock tree: port leaves, and the skew that routing shows"). This round routes the
 # whole design without fill and repairs slew, setup and hold on the
 # global-route parasitics inside an incremental route. The incremental
 # route's closing step can stop on congestion (GRT-0116), which is logged,
@@ -54,7 +54,7 @@ report_stage $build/5_1_reroute_1.rpt
 report_corners $build/5_1_reroute_1.rpt
 
 # In the top run on partition views from the partition's global route
-# (runs/unit_views.rst) the incremental route stopped repair_timing again
+# (run record "Top on early partition views, routed and signed off, and a second top on the routed partition's views") the incremental route stopped repair_timing again
 # on GRT-0229 (a vertical edge usage of 65,535), in its first pass, with
 # every rule lifted. The
 # repair therefore runs without an incremental route: the nets that it

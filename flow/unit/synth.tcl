@@ -34,7 +34,7 @@ opt -purge
 # logic, mapped for delay
 # The target is tighter than the period, because the router's issue cone
 # and the stream tally must fit in what is left after the port budget and
-# the wires along the spine (runs/rtl_timing.rst).
+# the wires along the spine (run record "Top-level setup misses traced to RTL and synthesis").
 set liberty_args {}
 foreach lib $libs {
   lappend liberty_args -liberty $lib

@@ -1,8 +1,8 @@
 # Trim round on the top after its ECO, from the plan of flow/unit/trim_plan.py
 # The top is routed afresh on the new guides, as in the ECO stage: routing
 # with the old wires kept ended in a crash in the partition's ECO and at
-# 835,442 markers in the top's first ECO (runs/part_route.rst,
-# runs/unit_eco.rst).
+# 835,442 markers in the top's first ECO (run record "Partition to GDS",
+# run record "Timing ECO on the routed top").
 source flow/backend/level.tcl
 load_level $build/5_4_eco.odb
 set block [ord::get_db_block]
@@ -67,7 +67,7 @@ puts "trim: [llength $slew_pins] pins over $::env(LEVEL_SLEW_TARGET) ps on [llen
 # The round's own routing adds slew that the ECO's extraction does not show.
 # A scan enable net of 111 loads behind a BUFx24 read 253.3 ps on the ECO's
 # extraction and 335.5 ps at FF in sign-off after the round
-# (runs/rebuild.rst). Such nets are split whatever their slew reads here.
+# (run record "Rebuild for the partition outline, the south test pins and the merge keys"). Such nets are split whatever their slew reads here.
 # Scan enable is timed only in shift, at 100 MHz, so the extra stage costs
 # no functional path.
 set enable_nets 0
@@ -190,12 +190,12 @@ puts "trim: $hold_count hold buffers"
 # track (scan_out[34]: 35 of 53 fF, 492 ps at the slow corner). A spacing
 # of 0.16 um takes most of it out. With the rule on M7 alone, the inputs
 # that ran up a channel on M3 kept their coupling (424.8 ps at SS,
-# runs/rebuild.rst). M1 and M2 keep the default, for pin access at the
+# run record "Rebuild for the partition outline, the south test pins and the merge keys"). M1 and M2 keep the default, for pin access at the
 # buffers. The unit's own test pins stand 0.256 um apart, so a wider space
 # cannot be met at their pins, and a wider wire left RECTONLY markers on
-# M7 (runs/unit_trim.rst). M6 keeps the default too: there the rule left 23
+# M7 (run record "Trim round on the top after its ECO"). M6 keeps the default too: there the rule left 23
 # markers against the partitions' own M6 shapes that ten routing passes did
-# not clear (runs/rebuild.rst).
+# not clear (run record "Rebuild for the partition outline, the south test pins and the merge keys").
 proc south_edge {bterm} {
   expr {[[$bterm getBBox] yMin] == [[[ord::get_db_block] getDieArea] yMin]}
 }
@@ -225,7 +225,7 @@ puts "trim: [llength $south_nets] south test nets on the spacing rule"
 # A net with few loads gets a larger inverter or buffer as its driver, or
 # else a BUFx12f halfway between the driver and its loads' centre: placed
 # beside a BUFx16f that drove 177 um to one load, it left that load at
-# 322.5 ps (runs/rebuild.rst). A net with many loads gets a BUFx12f for
+# 322.5 ps (run record "Rebuild for the partition outline, the south test pins and the merge keys"). A net with many loads gets a BUFx12f for
 # each group of up to 24 loads, placed at the group's centre.
 proc timing_name {name} {
   string map {\\ ""} $name
@@ -383,16 +383,21 @@ filler_placement $asap7_fill_cells
 global_connect
 check_placement -verbose
 check_supply {VDD VSS}
+
+# The first routing stops after 12 passes. Markers that the spacing rule
+# leaves in the channel along the west edge of u_part2 stayed through all
+# 30 passes once, and another time stood at 26 after five passes of ten
+# minutes each, so the second pass below takes them sooner.
 detailed_route \
   -output_drc $build/5_5_trim_drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter 30 \
+  -droute_end_iter 12 \
   -verbose 1
 
 # second pass on the nets with markers
 # The spacing rule can push a south test net into a detour that ends short
 # of a partition's obstruction, as scan_out[12] did at the west edge of
-# u_part2 with four markers that 30 passes kept (runs/rebuild.rst). Such
+# u_part2 with four markers that 30 passes kept (run record "Rebuild for the partition outline, the south test pins and the merge keys"). Such
 # nets lose the rule and are routed again on the same guides.
 set marker_lines {}
 if {[file exists $build/5_5_trim_drc.rpt]} {

@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_plan import block, read_table, register  # noqa: E402
 
 # One BUFx2 beside a clock pin, as the ECO's first round measured it on
-# 1,165 registers of u_slice, ps (runs/unit_eco.rst).
+# 1,165 registers of u_slice, ps (run record "Timing ECO on the routed top").
 STAGE_MEAN = {"SS": 14.4, "TT": 8.9, "FF": 5.6}
 STAGE_LOW = {"SS": 2.1, "TT": -0.3, "FF": -2.2}
 STAGE_HIGH = {"SS": 26.5, "TT": 17.7, "FF": 12.7}
