@@ -331,3 +331,23 @@ counts the router's markers after detailed routing.
      - not reported
      - 0
      - 833.3 x 386.1 um
+   * - :doc:`collar_mode`
+     - ``bm25_part``
+     - 04dc5a8
+     - GDS, sign-off run (flow 81d9329)
+     - +17.6
+     - 0
+     - +4.9 (sign-off, shift FF)
+     - 0 (no congestion report written)
+     - 0
+     - 195.70 x 142.83 um, 53.2%
+   * - :doc:`collar_mode`
+     - ``bm25_unit``
+     - 04dc5a8
+     - global route on the views of the 81d9329 partition; the flow's own report, both corners in one session
+     - -53.2
+     - -1,536.0
+     - -40.9
+     - 0
+     - not run
+     - 832.9 x 386.1 um

@@ -1,0 +1,113 @@
+Collars on the partition's synchronized mode
+============================================
+
+The RTL of commit 04dc5a8 changes the partition's collars so that a BIST
+run stopped by ``mbist_mode`` counts no read that the macros never saw.
+The partition was built again from synthesis with the flow of 81d9329,
+and the top started again on its views.
+
+RTL and bench
+-------------
+
+In each partition the ten collars selected their side from the
+``mbist_mode`` pin directly, while the BIST engine saw the pin only
+through the partition's two-flop synchronizer. For two cycles after the
+collars had gone back to the functional side, the engine still issued
+operations and counted them. When the run's last read fell in that gap,
+the collar compared whatever the macro drove with its enable low (a
+pseudo-random word in the macro model), and ``mbist_done`` still rose.
+
+The collars now take the synchronized level that starts and stops the
+engine, and a collar compares a read only if the select still gave it to
+the macro. Counting from the first edge that samples the unit's
+``mbist_mode``, the macros now take their BIST side at the sixth edge
+high and their functional side at the sixth edge low (the fourth before).
+A run can still complete at the fifth edge low, and ``mbist_done`` then
+rises by the seventh.
+
+The bench run ``bist_cut`` makes a clean run and then 15 runs with
+``mbist_mode`` falling from 12 edges before the clean run's done edge to 2
+after it. On the RTL before the change (ad7d618) 7 of them are wrong::
+
+   BIST cut: mbist_mode low from edge 2564, clean run done at 2570: done at 2570, fail at 2570, fail map ffffffffffffffffffff, 2559 to 2559 operations
+   ERROR @24056: cut at edge 2564: mbist_done with bm25_tb.dut.u_part0.g_lane[0].u_lane.u_collar.u_sram.u_macro at 2559 of the 2560 operations
+   ERROR @47856: 7 of 15 cut BIST runs wrong
+   BENCH FAIL
+
+The six earlier falls raise ``mbist_fail`` with all 80 fail bits set. On
+the new RTL the falls at edges 2558 to 2563 never raise ``mbist_done``,
+those at 2564 to 2572 raise it at edge 2570, and no fail bit is set. All
+14 bench items, mutants and coverage pass at both levels (CI on 81d9329).
+
+Tree stage
+----------
+
+The first build of the new partition stopped at the tree stage::
+
+   [INFO RSZ-0046] Found 5981 endpoints with hold violations.
+       final |       0 |    8893 |            0 |    +4.9% | -17.661 | -6169.798 | post_data_q[198]$_DFF_P_/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The endpoints before repair were the same kinds as in earlier builds:
+scan inputs in the intake and the banks, the SRAMs' write data and the
+posting port registers. Of the synchronized mode's own paths only one
+missed hold, by 8.2 ps into the scan input that follows it in its chain,
+and the next kept 79.6 ps, into an SRAM address pin (the 20 worst paths
+from it, read on the tree before repair). A trial on the same tree with the
+repair's cap at 60% met the 18 ps margin with 11,667 ``BUFx2`` (+6.4%
+area), close to the 11,464 hold buffers of the routed partition of flow
+a77dca8. The tree stage now passes ``-max_buffer_percent 40``, and the
+build met the margin with 12,001 buffers::
+
+       final |       0 |   12001 |            0 |    +6.6% |  18.000 |   0.000 | g_bank[4].u_bank.read_word[28]$_DFF_P_/SI
+
+Partition results
+-----------------
+
+Global routing read +0.4 ps of setup and +18.0 ps of hold (the flow's
+report, both corners in one session). Detailed routing took 72 minutes at
+12 threads and 24.0 GB, with 18,211, 3,334, 2,846, 102, 1 and 0 markers
+over its passes. The flow's final report reads +17.6 ps of setup and
+-8.1 ps of hold at FF, on ``scan_in[3]`` into the first flop of its chain
+(``post_data_q[365]``), where the flow's constraints let inputs arrive
+25 ps ahead of the port reference. Sign-off reads the port with its own
+budgets::
+
+   SIGNOFF PASS bm25_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  ==========================  ==========================
+check                       flow a77dca8, RTL c548105   flow 81d9329, RTL 04dc5a8
+==========================  ==========================  ==========================
+setup, SS                   +16.4 ps                    +17.6 ps
+hold, FF                    +4.4 ps (shift)             +4.9 ps (shift), +6.5 func
+port skew, SS               42.1 ps                     25.7 ps
+clock slew, TT              47.2 ps                     47.9 ps
+IR drop                     0.41%                       0.34% (VSS)
+power                       66.3 mW                     66.3 mW
+cells                       51,651                      52,408
+routed utilization          53.0%                       53.2%
+mutants                     pass                        30 of 30 caught
+==========================  ==========================  ==========================
+
+The worst setup path runs from ``g_lane[0].u_lane.skid_count[1]`` into an
+intake entry, and the worst hold path from ``g_bank[5].u_bank.read_word[19]``
+into ``scan_score[3]``. Port skew fell from 42.1 to 25.7 ps, the registers
+at the early end now being ``post_data_q[128]`` (305 ps against a mean of
+330.8 ps at SS). What moved it in the tree was not traced. The floorplan
+check passes at 53.2% and chains of 1,700 to 1,701 flops, and the
+four-state reset run passes on the RTL.
+
+.. image:: bm25_part_collar_mode.png
+   :width: 100%
+
+Top
+---
+
+The top started again from its floorplan on the new partition's views
+(``make unit-final``). Global routing on them read -53.2 ps of setup and
+-40.9 ps of hold in the flow's own report, both corners in one session,
+with the worst setup paths from ``u_slice/out_data[522]`` into the clock
+gates of the slice's head register. The top of the RTL before (6e57f0f)
+read -2.3 ps and +15.4 ps at this stage, and -61.7 ps and -7.6 ps after
+its repair at global routing, ahead of a routed ECO that met +12.3 ps
+and +1.1 ps on the one-corner tables.

@@ -9,63 +9,60 @@ ten 256x64 SRAMs) is hardened and placed eight times under a top
 (`bm25_unit`) that holds the posting router and the merge tree, 80 SRAMs in
 all.
 
-![bm25_part routed with the flow of a77dca8, M4 blue, M5 green, M6 red](runs/bm25_part_reset_entry.png)
+![bm25_part of RTL 04dc5a8 routed with the flow of 81d9329, M4 blue, M5 green, M6 red](runs/bm25_part_collar_mode.png)
 
 ![bm25_unit of RTL de7675f, routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
 
 **Status: the partition is signed off, the top is not.** The RTL of
-commit 6e57f0f changed the top's reset entry of `s_axis`, gave
-`mbist_mode` one synchronizer for the whole unit and bounded `mbist_sel`
-(run record "Reset entry, the BIST test pins and the partition's
-margins"). The partition's RTL is unchanged. Both levels were built again
-from an empty build folder with the flow of commit a77dca8, which keeps
-more margin in the partition for flat timing.
+commit 04dc5a8 moves the partition's collars onto the synchronized mode
+that starts and stops its BIST engine, so that a run cut short by
+`mbist_mode` counts no read that never reached a macro (run record
+"Collars on the partition's synchronized mode"). The partition was built
+again with the flow of 81d9329, and the top is being laid out again on
+its views.
 
-- `bm25_part`, flow a77dca8 (RTL unchanged since c548105): **SIGNOFF
-  PASS**, 27 checks, setup +16.4 ps, hold +4.4 ps (shift, FF), port skew
-  42.1 ps at SS, 53.0% routed utilization. The build before it, with 28
-  ps of hold margin on every endpoint (flow ec1313b), passed `signoff run` (SIGNOFF PASS, 27 checks,
-  setup +15.7 ps, hold +13.3 ps) but routed at 54.1% utilization against
-  53%, so its extra margin was narrowed to the SRAMs.
-- `bm25_unit` on RTL 6e57f0f, flow a77dca8: detail-routed with 0 router
-  markers, then routed afresh by its ECO with 0 markers. On the ECO's
-  result the trim round's one-corner tables (sign-off constraints, flow
-  extraction) read setup +12.3 ps at SS and hold +1.1 ps at FF. The trim round's detailed routing was stopped
-  before landing, after 5 of its passes (26 markers left, about ten
-  minutes a pass at the end), so the top has no final database yet.
-  It has not been signed off, and flat timing has not been run on it.
-- The last routed top is on RTL de7675f with the flow of commit f24b1ed:
-  **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS, hold +1.4 ps at
-  FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT, open on four
-  router markers on `scan_out[12]` and 17 scan enable pins over the slew
-  limit at FF, and failed on `levels` (run record "Rebuild for the partition outline, the south test pins and the merge keys"). Its databases
-  were on the machine that this one replaced. The figures in the table
-  below that name the top come from that run.
+- `bm25_part`, RTL 04dc5a8, flow 81d9329: **SIGNOFF PASS**, 27 checks,
+  setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
+  25.7 ps at SS, 53.2% routed utilization.
+- `bm25_unit` on RTL 04dc5a8: started again from its floorplan on the
+  new partition's views, and through global routing (-53.2 ps of setup
+  and -40.9 ps of hold in the flow's own report, ahead of its repair
+  stages) at the commit of these figures. It has not been routed in
+  detail, signed off or run through flat timing. The top of RTL 6e57f0f
+  was routed through its ECO on the earlier partition and never finished.
+- The last top that reached sign-off is on RTL de7675f with the flow of
+  commit f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS,
+  hold +1.4 ps at FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT,
+  open on four router markers on `scan_out[12]` and 17 scan enable pins
+  over the slew limit at FF, and failed on `levels` (run record "Rebuild
+  for the partition outline, the south test pins and the merge keys"). Its
+  databases were on the machine that this one replaced. The figures in
+  the table below that name the top come from that run.
 
 The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
 
 ## Targets and results
 
-Partition figures are from the sign-off run of the partition built with
-the flow of a77dca8 (RTL c548105 for its files). Top figures, and flat timing, are from the sign-off runs of
-the top on the RTL of de7675f (flow f24b1ed, trim round included), on that
-machine too. Bench figures are from the RTL of 6e57f0f. Rows that say
-otherwise name their run. Timing at both levels
+Partition figures are from the sign-off run of the partition of RTL
+04dc5a8 built with the flow of 81d9329. Top figures, and flat timing, are
+from the sign-off runs of the top on the RTL of de7675f (flow f24b1ed, trim
+round included), on the machine before this one. Bench figures are from
+the RTL of 04dc5a8. Rows that say otherwise name their run. Timing at both levels
 is extracted, at SS for setup and at SS, TT and FF for hold. All are with
 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
 estimates) and the specification's uncertainty.
 
 | target | limit | result | from |
 |---|---|---|---|
-| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +16.4 ps, hold +4.4 ps (shift, FF; +6.1 ps in func) | sign-off run, flow a77dca8 |
+| clock, `bm25_part` | 1.0 GHz, no negative slack | setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func) | sign-off run, flow 81d9329 |
 | clock, `bm25_unit` | 1.0 GHz, no negative slack | setup +9.0 ps at SS (`s_axis_tdata[410]` into `u_slice`), hold +1.4 ps at FF, in every mode | sign-off `slack` |
 | timing in every mode, flat, extracted | no violation | setup -3.7 ps (func and bist, slow, 9 endpoints, 8 inside `u_part6`), hold -3.8 ps (fast, every mode, inside `u_part6`) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 147.0 ps | `scripts/flat_timing.tcl` |
 | static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.6 mW | sign-off `ir` |
-| static IR drop, partition | 1.0% | 0.41% (2.9 mV), with 3 mW on each SRAM | sign-off `ir`, flow a77dca8 |
+| static IR drop, partition | 1.0% | 0.34% (2.4 mV), with 3 mW on each SRAM | sign-off `ir`, flow 81d9329 |
 | clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 47.3 ps; port registers within 27.6 ps of their mean at SS, 20.5 at TT, 17.6 at FF | sign-off `clocks` |
-| clock tree, `bm25_part` | slew at most 60 ps at typical, port registers within 50 ps | 47.2 ps; port registers within 42.1 ps of their mean at SS | sign-off run, flow a77dca8 |
+| clock tree, `bm25_part` | slew at most 60 ps at typical, port registers within 50 ps | 47.9 ps; port registers within 25.7 ps of their mean at SS | sign-off run, flow 81d9329 |
 | data pin slew | 320 ps | partition passes (269.7 ps at SS); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
@@ -73,39 +70,36 @@ estimates) and the specification's uncertainty.
 | reset and BIST entry of `s_axis` | no beat taken while the slice is in reset | beats at edges 1 and 2 of `rst_n` low and 1 to 3 of `mbist_mode` high at most | bench, all runs, `reset_entry` |
 | `s_axis_tready` after reset, after BIST | within 270 and 273 cycles | 267 and 269 | bench |
 | BIST, clean run | at most 3,000 cycles | 2,570 | bench `bist` |
+| BIST run cut short by `mbist_mode` | `mbist_done` only for a run complete by the fifth edge low, by the seventh; no read that missed its macro counted | done at edge 7 at the latest, never for the six earlier falls, no fail bit in 15 falls | bench `bist_cut` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
-| partition utilization | 53% | 53.0% routed | `scripts/check_floorplan.py`, flow a77dca8 |
+| partition utilization | 53% | 53.2% routed | `scripts/check_floorplan.py`, flow 81d9329 |
 | top outline and channels | as planned | pass, 833.3 x 386.1 um | `scripts/check_floorplan.py` on the routed top |
-| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check, flow a77dca8 |
+| scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check, flow 81d9329 |
 | scan chains, top | 4 own, 32 brought out | 1,982 to 1,983 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
-| four-state reset | no unknown control output | pass (RTL) | `scripts/xcheck_reset.sh` |
+| four-state reset | no unknown control output | pass (RTL of 04dc5a8) | `scripts/xcheck_reset.sh` |
 | SLVT share | at most 32% | 2.7% partition, 4.3% top (routed) | floorplan check |
-| power, partition workload | none set | 66.3 mW | sign-off run, flow a77dca8 |
-| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,369 markers of the stock classes set aside by the command | sign-off run, flow a77dca8 |
+| power, partition workload | none set | 66.3 mW | sign-off run, flow 81d9329 |
+| DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,526 markers of the stock classes set aside by the command | sign-off run, flow 81d9329 |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
 | routing, `bm25_unit` | clean | 4 markers on `scan_out[12]` (M6 spacing and end of line against `u_part2`) | sign-off `routing` |
 | DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,451 in the 16 stock classes set aside by the command) | sign-off `drc` |
-| gate-level runs, `bm25_part` | pass | pass | sign-off run, flow a77dca8 |
+| gate-level runs, `bm25_part` | pass | pass | sign-off run, flow 81d9329 |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | pass | sign-off `rtl` |
-| coverage, mutants | 90%, 85% and 70% caught | pass at both levels; two unit mutants survive | `make function`, sign-off runs |
-| cells | about 231,000 | about 465,600 (51,651 in each partition of a77dca8 x 8, and 52,391 at the last routed top) | routed databases |
+| coverage, mutants | 90%, 85% and 70% caught | pass at both levels; one unit mutant survives the draw of 04dc5a8 | `make function` (CI on 81d9329), partition sign-off run |
+| cells | about 231,000 | about 471,700 (52,408 in each partition of 04dc5a8 x 8, and 52,391 at the last routed top) | routed databases |
 
 ## What is open
 
-- The top of RTL 6e57f0f with the flow of a77dca8 is routed through its ECO (the trim round was stopped in
-  detailed routing)
-  and has not been signed off; its final stage if not done, `make -o
-  signoff-part signoff-unit signoff-own` and flat timing are the next
-  work. Until then `signoff/pending` keeps the misses of the last top run
-  (RTL de7675f). The partition of a77dca8 passes its sign-off and the
-  floorplan check.
+- The top of RTL 04dc5a8 is being laid out again on the views of the new
+  partition, and the commit of these figures has it through global routing. Until it is signed off, `signoff/pending` keeps the
+  misses of the last top run (RTL de7675f).
 - Routing at the top: the last run left four router markers on
   `scan_out[12]`, where the trim round's spacing rule made its route jog
   on M6 to within 5 nm of `u_part2`'s obstruction (run record "Rebuild for the partition outline, the south test pins and the merge keys").
   The trim round now routes nets left with markers a second time without
-  the rule. That pass has not run: the trim round's first detailed route
-  was stopped before it ended.
+  the rule, after a first routing of at most 12 passes. That pass has not
+  yet run on any top.
 - Data slew at the top: the scan enable net `net5891` (111 loads behind a
   `BUFx24`) read 335.5 ps at FF in the last run, 17 pins over the 320 ps
   limit, while the flow read 253.3 ps on it before the trim round's
@@ -129,6 +123,16 @@ estimates) and the specification's uncertainty.
 - The bench cannot follow a BIST restart during a run, since the old
   run's last macro accesses would count against the new one; no run
   restarts a BIST run in progress.
+- The interface gives no exact length for a BIST run, so `bist_cut` takes
+  the done edge from its own clean run and assumes that a run started the
+  same way ends at the same edge. It checks that no read that missed its
+  macro is counted; whether every read that reached a macro is compared
+  cannot be seen on clean macros, and a stuck cell cannot single out the
+  last read. The bench also cannot tell a stray BIST operation at or after
+  the sixth edge of `mbist_mode` low from a functional access, so that the
+  engines stop there rests on the RTL and the done and fail checks.
+- The bench runs take 48 to 52 s in all, over the 40 s that the sign-off
+  command notes as slowing its gate-level and mutant checks.
 - Port clock skew (27.6 ps at SS, limit 50) rests on the clock stages of
   the ECO and the trim round. On the top of RTL 309238f the tree stage
   left `u_reset/rst_n_stage` on a net of the trunk, and the tree stage is
@@ -163,9 +167,8 @@ estimates) and the specification's uncertainty.
   297.2 ps against a mean of 319.7 ps in `scripts/port_clock_probe.tcl`
   (flow extraction, SS; `runs/part_port_clock.txt`). What moved the figure
   from the ec1313b build was not separated. The unit's views write the
-  same all-register mean as their `.latency` figure, although
-  `flow/unit/abstract.tcl` calls it the mean of the port registers: its
-  search from the ports reaches every flop through the scan enable tree.
+  same all-register mean as their `.latency` figure, since the search from
+  the ports reaches nearly every flop through the scan enable tree.
 - `make signoff` has not run as one command from an empty build. On the
   new machine the partition was built from an empty build folder with
   `make part-final part-abstract` and signed off with `make signoff-part
@@ -181,10 +184,11 @@ estimates) and the specification's uncertainty.
   the top) are twice the specification's estimates of 27,000 and 15,000.
   The design is far over the planned 231,000 cells once clock and hold
   buffers are in (run record "Heap depth").
-- Two unit-level mutants survive and are argued equivalent in
-  `tb/README.md`. One partition mutant (heap stage 11 of `u_part0`) is
-  caught only through the random start values of the heap's carry
-  registers.
+- One unit-level mutant (`rtl/spine_return.sv:14`) survives the draw of
+  04dc5a8 and is argued equivalent in `tb/README.md`, with one survivor
+  of an earlier draw. In an earlier draw one partition mutant (heap stage
+  11 of `u_part0`) was caught only through the random start values of the
+  heap's carry registers. The partition's draw of 04dc5a8 caught 30 of 30.
 - The sign-off SDCs cut the paths to the BIST status pins as static. That
   rests on the bench, which checks that the status pins hold; there is no
   formal proof. The partition's flow SDC (not sign-off) times `scan_en`

@@ -94,7 +94,7 @@ because such a beat has no effect.
 ## Mutants
 
 Every survivor of the mutant check gets a test that kills it, unless no
-port can show the change. Two survivors of the unit's draw are of that kind.
+port can show the change. Two survivors of the unit's draws are of that kind. The draw of the current RTL leaves only the first of them.
 
 **`rtl/spine_return.sv:14`, bit 5 of the reset value of `g_column[0].u_return`
 stuck at 1.** Bit 5 is `ack_return[4]`, the acknowledge of `u_part4`. The
