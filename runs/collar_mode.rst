@@ -111,3 +111,15 @@ gates of the slice's head register. The top of the RTL before (6e57f0f)
 read -2.3 ps and +15.4 ps at this stage, and -61.7 ps and -7.6 ps after
 its repair at global routing, ahead of a routed ECO that met +12.3 ps
 and +1.1 ps on the one-corner tables.
+
+Detailed routing took 93 minutes at 14 threads (18.6 GB at its peak) and
+ended at 0 markers after 13,033, 1,863, 1,279, 25, 7, 7 and 0. The flow's
+report after the slew stage reads -115.1 ps of setup at SS, the worst
+paths from ``m_axis_tready`` into ``u_root/node_credit[0]`` and the merge
+queue's entry gates, and -54.8 ps of hold at FF. The top before read
+-50.6 ps of setup at this stage, and its ECO's one-corner tables then met
++12.3 ps and +1.1 ps. The ECO stage was started and stopped
+at landing, so none of its tables were written. Whether its plan closes
+these paths, and the trim round, the final stage, sign-off and flat
+timing, have not been run on this top.
+

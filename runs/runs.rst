@@ -351,3 +351,13 @@ counts the router's markers after detailed routing.
      - 0
      - not run
      - 832.9 x 386.1 um
+   * - :doc:`collar_mode`
+     - ``bm25_unit``
+     - 04dc5a8
+     - detailed routing and slew stage (flow 81d9329); the flow's own report, both corners in one session; ECO stopped
+     - -115.1
+     - -2,940.3
+     - -54.8 (FF)
+     - 0
+     - 0
+     - 832.9 x 386.1 um

@@ -25,10 +25,12 @@ its views.
   setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
   25.7 ps at SS, 53.2% routed utilization.
 - `bm25_unit` on RTL 04dc5a8: started again from its floorplan on the
-  new partition's views, and through global routing (-53.2 ps of setup
-  and -40.9 ps of hold in the flow's own report, ahead of its repair
-  stages) at the commit of these figures. It has not been routed in
-  detail, signed off or run through flat timing. The top of RTL 6e57f0f
+  new partition's views and detail-routed with 0 router markers. The
+  flow's own report after the slew stage, both corners in one session,
+  reads -115.1 ps of setup (`m_axis_tready` into `u_root/node_credit[0]`)
+  and -54.8 ps of hold at FF, ahead of the ECO and the trim round. The ECO
+  was stopped at landing, so the top has not been repaired, signed off or
+  run through flat timing. The top of RTL 6e57f0f
   was routed through its ECO on the earlier partition and never finished.
 - The last top that reached sign-off is on RTL de7675f with the flow of
   commit f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS,
@@ -92,7 +94,7 @@ estimates) and the specification's uncertainty.
 ## What is open
 
 - The top of RTL 04dc5a8 is being laid out again on the views of the new
-  partition, and the commit of these figures has it through global routing. Until it is signed off, `signoff/pending` keeps the
+  partition. It is detail-routed, and its ECO was stopped at landing. Until it is signed off, `signoff/pending` keeps the
   misses of the last top run (RTL de7675f).
 - Routing at the top: the last run left four router markers on
   `scan_out[12]`, where the trim round's spacing rule made its route jog
