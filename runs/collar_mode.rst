@@ -118,8 +118,58 @@ report after the slew stage reads -115.1 ps of setup at SS, the worst
 paths from ``m_axis_tready`` into ``u_root/node_credit[0]`` and the merge
 queue's entry gates, and -54.8 ps of hold at FF. The top before read
 -50.6 ps of setup at this stage, and its ECO's one-corner tables then met
-+12.3 ps and +1.1 ps. The ECO stage was started and stopped
-at landing, so none of its tables were written. Whether its plan closes
-these paths, and the trim round, the final stage, sign-off and flat
-timing, have not been run on this top.
++12.3 ps and +1.1 ps.
 
+**ECO.** The ECO stage's one-corner tables on the slew stage's result read
+-104.5 ps of setup at SS (``u_root/node_credit[0]``) and -54.8 ps of hold
+at FF, and port skew of 86.3 ps at SS (303 port registers over the limit
+of 50 ps), 58.6 ps at TT (197 over) and 39.9 ps at FF. The top before read
+33.6 ps at SS at this point. The ECO planned no clock stage: the early
+registers are in ``u_slice``, whose launch paths keep only 2.0 ps of setup
+at SS, and the plan moves a whole block at once. It took 75 hold buffers
+off failing setup paths, sent 94 cells on 16 paths to their SLVT twins and
+gave 991 endpoints 1,972 hold buffers. Its detailed routing ended at 0
+markers after 12,923, 1,803, 1,177, 24, 2, 2 and 0 (96 minutes for the
+stage, 21.2 GB at its peak). The same tables on the ECO's routed result
+read -48.8 ps of setup at SS (``u_slice/u_head_gate/u_icg_13/ENA``) and
+-26.8 ps of hold at FF (``u_root/stage_data[3]``).
+
+**Where the port skew comes from.** The early port registers are the
+head and skid registers of ``u_slice`` behind 21 of its 75 clock gates:
+16 gates put their registers 73 to 86 ps before the mean of all
+registers at SS, five 49 to 52 ps before, and the other 54 gates from
+5 ps before to 35 ps after it. The clock of ``u_slice/out_data[137]`` runs through nine
+``BUFx16f`` delay buffers of the tree builder (155 ps) and the port leaf
+``port_clkbuf_4`` to ``u_slice/u_head_gate/u_icg_15``, and reaches the
+register at 603.5 ps, and its capture register
+``u_subbeat_west/out_data[37]`` at 541.4 ps (slow corner, one corner loaded, on the
+slew stage's result). The launch path from it keeps 32.4 ps of setup: its
+first cell, ``u_slice/_2908_``, is an ``INVx1`` driving 15 loads at
+165.1 ps of slew (86.2 ps), followed by the header decode of ``u_router``
+and two long-wire buffers. The tree stage's last balancing pass left
+sinks from 72.5 ps early to 71.3 ps late: it moves a sink only onto a net
+of the tree within reach, and has no step that delays a sink that no
+net in reach clocks late enough. The repair after the tree then met
+these launch paths with the early clock, and did not size them for a
+balanced one.
+
+**Trim round.** Its plan, on the ECO's routed result, puts 59 clock
+stages ahead of 25 clock pins (seven ``u_root`` port registers and 18
+gates of ``u_slice``), takes 4 hold buffers off, resizes 4 and adds 803.
+It keeps three gates of the slice's head register without a stage,
+since the paths their registers launch would lose the setup margin:
+``u_icg_15`` (port registers from -84.5 ps, launch setup 13.7 ps),
+``u_icg_16`` (-83.0 ps, 35.4 ps) and ``u_icg_14`` (-48.8 ps, 34.1 ps). It
+predicts port skew of 85.8 ps at SS, 57.9 ps at TT and 39.1 ps at FF, and
+16 setup paths under 10 ps, the worst the slice's head-gate enables at
+-48.8 ps. The round's first detailed routing ended at its cap of 12
+passes with 9 markers (20,072, 2,940, 1,339, 51, 24, 24, then 9), and its
+second routing of the marker nets without the spacing rule had not ended
+when the session stopped. The final stage, sign-off and flat timing have
+not been run on this top. With port skew over the limit at SS and TT as
+predicted, the top would fail the ``clocks`` check.
+
+**Next.** The tree stage needs a step that delays the sinks left early
+after balancing, so that the repair after the tree sizes their launch
+paths for a balanced clock; the top is then to be built again from its
+tree stage.

@@ -354,10 +354,30 @@ counts the router's markers after detailed routing.
    * - :doc:`collar_mode`
      - ``bm25_unit``
      - 04dc5a8
-     - detailed routing and slew stage (flow 81d9329); the flow's own report, both corners in one session; ECO stopped
+     - detailed routing and slew stage (flow 81d9329); the flow's own report, both corners in one session
      - -115.1
      - -2,940.3
      - -54.8 (FF)
      - 0
      - 0
+     - 832.9 x 386.1 um
+   * - :doc:`collar_mode`
+     - ``bm25_unit``
+     - 04dc5a8
+     - ECO (flow 81d9329); the trim round's one-corner tables on the ECO's routed result, sign-off constraints, flow extraction
+     - -48.8
+     - not computed
+     - -26.8 (FF, func and shift)
+     - not reported
+     - 0
+     - 832.9 x 386.1 um
+   * - :doc:`collar_mode`
+     - ``bm25_unit``
+     - 04dc5a8
+     - trim round's first detailed routing, ended at its cap of 12 passes; its plan predicts port skew of 85.8 ps at SS; second routing, final stage and sign-off not run
+     - -48.8 (predicted by the plan)
+     - not computed
+     - not computed
+     - not reported
+     - 9
      - 832.9 x 386.1 um

@@ -18,19 +18,22 @@ commit 04dc5a8 moves the partition's collars onto the synchronized mode
 that starts and stops its BIST engine, so that a run cut short by
 `mbist_mode` counts no read that never reached a macro (run record
 "Collars on the partition's synchronized mode"). The partition was built
-again with the flow of 81d9329, and the top is being laid out again on
-its views.
+again with the flow of 81d9329, and the top has been laid out again on
+its views through its ECO, but not signed off.
 
 - `bm25_part`, RTL 04dc5a8, flow 81d9329: **SIGNOFF PASS**, 27 checks,
   setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
   25.7 ps at SS, 53.2% routed utilization.
-- `bm25_unit` on RTL 04dc5a8: started again from its floorplan on the
-  new partition's views and detail-routed with 0 router markers. The
-  flow's own report after the slew stage, both corners in one session,
-  reads -115.1 ps of setup (`m_axis_tready` into `u_root/node_credit[0]`)
-  and -54.8 ps of hold at FF, ahead of the ECO and the trim round. The ECO
-  was stopped at landing, so the top has not been repaired, signed off or
-  run through flat timing. The top of RTL 6e57f0f
+- `bm25_unit` on RTL 04dc5a8: laid out on the new partition's views
+  through its ECO (0 router markers) and the trim round's first
+  routing (9 markers after 12 passes); the round's second routing, the
+  final stage, sign-off and flat timing have not run. The trim round's
+  one-corner tables and plan predict port skew of 85.8 ps at SS and
+  57.9 ps at TT against the limit of 50 ps, and setup down to -48.8 ps at
+  SS, so this top is not expected to pass. The early port registers are
+  the slice's head and skid registers behind 21 of its 75 clock gates,
+  which the tree stage left up to 86 ps early (run record "Collars on the
+  partition's synchronized mode", section Top). The top of RTL 6e57f0f
   was routed through its ECO on the earlier partition and never finished.
 - The last top that reached sign-off is on RTL de7675f with the flow of
   commit f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS,
@@ -93,9 +96,16 @@ estimates) and the specification's uncertainty.
 
 ## What is open
 
-- The top of RTL 04dc5a8 is being laid out again on the views of the new
-  partition. It is detail-routed, and its ECO was stopped at landing. Until it is signed off, `signoff/pending` keeps the
-  misses of the last top run (RTL de7675f).
+- The top of RTL 04dc5a8 is not signed off. Its trim round predicts
+  port skew over the limit at SS and TT: the tree stage's balancing moves
+  a sink only onto a net in reach and has no step that delays a sink left
+  early, so 21 clock gates of the slice stay 49 to 86 ps early, and the
+  repair after the tree sized their launch paths for that early clock
+  (one starts at an `INVx1` on 15 loads, 165 ps of slew). The ECO and the
+  trim round cannot stage the worst gates without breaking those paths.
+  The tree stage needs such a step, and the top a new build from its tree
+  stage. Until it is signed off, `signoff/pending` keeps the misses of the
+  last top run (RTL de7675f).
 - Routing at the top: the last run left four router markers on
   `scan_out[12]`, where the trim round's spacing rule made its route jog
   on M6 to within 5 nm of `u_part2`'s obstruction (run record "Rebuild for the partition outline, the south test pins and the merge keys").
