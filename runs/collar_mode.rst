@@ -163,10 +163,16 @@ since the paths their registers launch would lose the setup margin:
 predicts port skew of 85.8 ps at SS, 57.9 ps at TT and 39.1 ps at FF, and
 16 setup paths under 10 ps, the worst the slice's head-gate enables at
 -48.8 ps. The round's first detailed routing ended at its cap of 12
-passes with 9 markers (20,072, 2,940, 1,339, 51, 24, 24, then 9), and its
-second routing of the marker nets without the spacing rule had not ended
-when the session stopped. The final stage, sign-off and flat timing have
-not been run on this top. With port skew over the limit at SS and TT as
+passes with 9 markers (20,072, 2,940, 1,339, 51, 24, 24, then 9). Its
+second routing of the four marker nets without the spacing rule
+(``scan_out[31]``, ``net23567``, ``net548`` and
+``trim_slew_0_net26408``) left the same 9 markers (7 metal spacing, 2 end-of-line spacing, on M3, M4
+and M6) between these nets and ``u_part2``'s obstruction along its west edge
+(``build/bm25_unit/5_5_trim_drc.rpt``). The stage took 245 minutes, 23.2
+GB at its peak. The flow's own report after it, both corners in one
+session, reads -53.2 ps of setup and -21.9 ps of hold. The final stage
+was started at landing; sign-off and flat timing have not been run on
+this top. With port skew over the limit at SS and TT as
 predicted, the top would fail the ``clocks`` check.
 
 **Next.** The tree stage needs a step that delays the sinks left early

@@ -374,10 +374,10 @@ counts the router's markers after detailed routing.
    * - :doc:`collar_mode`
      - ``bm25_unit``
      - 04dc5a8
-     - trim round's first detailed routing, ended at its cap of 12 passes; its plan predicts port skew of 85.8 ps at SS; second routing, final stage and sign-off not run
-     - -48.8 (predicted by the plan)
-     - not computed
-     - not computed
+     - trim round (flow 81d9329), both routings; its plan predicts port skew of 85.8 ps at SS; the flow's own report, both corners in one session; sign-off not run
+     - -53.2
+     - -310.2
+     - -21.9
      - not reported
      - 9
      - 832.9 x 386.1 um

@@ -25,9 +25,9 @@ its views through its ECO, but not signed off.
   setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
   25.7 ps at SS, 53.2% routed utilization.
 - `bm25_unit` on RTL 04dc5a8: laid out on the new partition's views
-  through its ECO (0 router markers) and the trim round's first
-  routing (9 markers after 12 passes); the round's second routing, the
-  final stage, sign-off and flat timing have not run. The trim round's
+  through its ECO (0 router markers) and its trim round, which left 9
+  router markers between four nets and `u_part2`'s west edge; sign-off
+  and flat timing have not run. The trim round's
   one-corner tables and plan predict port skew of 85.8 ps at SS and
   57.9 ps at TT against the limit of 50 ps, and setup down to -48.8 ps at
   SS, so this top is not expected to pass. The early port registers are
