@@ -706,3 +706,170 @@ proc feed_late_sinks {reach limit size diameter master_name buffer_delay} {
   puts [format "feeders: %d sinks over %.0f ps late out of reach, %d moved to %d feeders, %d idle buffers removed" \
     [llength $far] $limit $moved $made $removed]
 }
+
+# Delay stages for sinks left early
+# The balancing moves a sink only onto a net of the tree within reach, and
+# feed_late_sinks serves only late ones. A sink whose registers arrive
+# well before the target with no net in reach late enough stays early:
+# the top of RTL 04dc5a8 kept 21 of the slice's 75 clock gates 49 to 86 ps
+# before the port registers' mean at the slow corner, and the repair after
+# the tree then sized their launch paths for that early clock (run record
+# "Collars on the partition's synchronized mode", section Top). Each
+# clock gate, each leaf buffer that clocks registers only and each
+# register on an inner net of the tree that is more than `limit` ps early
+# gets one buffer in front of its clock pin, placed at the sink. Timing is
+# then estimated again and every new stage is measured: a stage that
+# leaves its sink further off than before is taken out, and the sink is
+# done. A sink still over the limit
+# early gets the next stage in the next pass, for at most `passes` passes.
+# No stage delay is assumed: it depends on the load behind the sink.
+proc early_sink_units {} {
+  lassign [ungated_tree] nets movable
+  set units {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst]} {
+      lappend units $inst
+    }
+  }
+  foreach inst $movable {
+    if {[is_register $inst]} {
+      lappend units $inst
+    } elseif {[is_buffer $inst]} {
+      set registers_only 1
+      foreach load [[[output_of $inst] getNet] getITerms] {
+        if {![$load isOutputSignal] && ![is_register [$load getInst]]} {
+          set registers_only 0
+        }
+      }
+      if {$registers_only} {
+        lappend units $inst
+      }
+    }
+  }
+  return $units
+}
+
+# A sink with port registers below it aims their mean at the port
+# registers' own mean, which sign-off holds them to, and any other sink
+# aims all its registers at the target.
+proc sink_offset {inst target ports port_center} {
+  set registers [registers_of $inst]
+  if {![llength $registers]} {
+    return ""
+  }
+  set at_ports [lmap iterm $registers {
+    if {[dict exists $ports [[$iterm getInst] getName]]} {set iterm} else continue
+  }]
+  if {[llength $at_ports]} {
+    return [expr {[mean [lmap iterm $at_ports {arrival $iterm}]] - $port_center}]
+  }
+  return [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $target}]
+}
+
+# the port registers' spread around their own mean, for the log
+proc port_register_spread {ports} {
+  set arrivals {}
+  foreach name [dict keys $ports] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[is_register $inst]} {
+      lappend arrivals [arrival [$inst findITerm CLK]]
+    }
+  }
+  set center [mean $arrivals]
+  set low [expr {[tcl::mathfunc::min {*}$arrivals] - $center}]
+  set high [expr {[tcl::mathfunc::max {*}$arrivals] - $center}]
+  set over 0
+  foreach value $arrivals {
+    if {abs($value - $center) > 50.0} {
+      incr over
+    }
+  }
+  return [list $center $low $high $over [llength $arrivals]]
+}
+
+proc delay_early_sinks {limit master_name passes} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+  set target [register_target]
+  set ports [port_registers]
+  lassign [port_register_spread $ports] center low high over count
+  puts [format "early sinks: target %.1f ps; port registers %.1f to %.1f ps around their mean of %.1f, %d of %d over 50 ps" \
+    $target $low $high $center $over $count]
+
+  set pending {}
+  foreach inst [early_sink_units] {
+    set offset [sink_offset $inst $target $ports $center]
+    if {$offset ne "" && $offset < -$limit} {
+      lappend pending [list $inst $offset]
+    }
+  }
+  set made 0
+  set undone 0
+  set delayed [dict create]
+  for {set pass 1} {$pass <= $passes && [llength $pending]} {incr pass} {
+    set staged {}
+    foreach item $pending {
+      lassign $item inst offset
+      set input [clock_pin_of $inst]
+      set old_net [$input getNet]
+      set buffer [odb::dbInst_create $block $master early_clkbuf_$made]
+      set net [odb::dbNet_create $block early_clknet_$made]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $old_net
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend staged [list $inst $offset $buffer $net $old_net]
+      incr made
+    }
+    read_sdc $::env(LEVEL_SDC)
+    estimate_parasitics -placement
+    set target [register_target]
+    set center [lindex [port_register_spread $ports] 0]
+    set pending {}
+    set kept 0
+    foreach item $staged {
+      lassign $item inst offset buffer net old_net
+      set now [sink_offset $inst $target $ports $center]
+      if {abs($now) > abs($offset)} {
+        set input [clock_pin_of $inst]
+        $input disconnect
+        $input connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr undone
+        continue
+      }
+      incr kept
+      dict incr delayed [$inst getName]
+      if {$now < -$limit} {
+        lappend pending [list $inst $now]
+      }
+    }
+    puts [format "early sinks pass %d: %d stages kept of %d, %d sinks still over %.0f ps early" \
+      $pass $kept [llength $staged] [llength $pending] $limit]
+  }
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+  set target [register_target]
+  lassign [port_register_spread $ports] center low high over count
+  set offsets {}
+  foreach name [dict keys $delayed] {
+    lappend offsets [sink_offset [$block findInst $name] $target $ports $center]
+  }
+  set offsets [lsort -real $offsets]
+  puts [format "early sinks: %d sinks delayed by %d stages (%d taken out again), now %s to %s ps off; port registers %.1f to %.1f ps around their mean of %.1f, %d of %d over 50 ps" \
+    [dict size $delayed] [expr {$made - $undone}] $undone \
+    [expr {[llength $offsets] ? [format %.1f [lindex $offsets 0]] : "-"}] \
+    [expr {[llength $offsets] ? [format %.1f [lindex $offsets end]] : "-"}] \
+    $low $high $center $over $count]
+}

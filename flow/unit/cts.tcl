@@ -25,6 +25,37 @@ proc clock_tree_synthesis {args} {
   foreach pass {3 4 5} {
     balance_clock_sinks $pass $::env(UNIT_CLOCK_REACH)
   }
+  # Sinks still over the early limit get delay stages, measured one by one.
+  delay_early_sinks $::env(UNIT_CLOCK_EARLY_LIMIT) $::env(UNIT_CLOCK_DELAY_BUFFER) $::env(UNIT_CLOCK_DELAY_PASSES)
+}
+
+# Clock buffers held during the repair after the tree
+# The setup repair swaps cells on the launch clock path too. With the
+# delay stages in, it sent 24 clock buffers of the slice's gates to SLVT
+# and left their registers up to 76 ps before the port registers' mean.
+# As in the repair at global route, every buffer and inverter that drives
+# a clock net is don't-touch for each repair and released after it.
+rename repair_timing repair_paths
+proc repair_timing {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[output_of $inst] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend held $inst
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set failed [catch {repair_paths {*}$args} message options]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  puts "repair: [llength $held] clock cells held"
+  return -options $options $message
 }
 
 source flow/backend/cts.tcl
