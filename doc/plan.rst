@@ -355,6 +355,12 @@ hangs the register tree's root on the partitions' tree at the arrival it
 needs, and re-hangs each gate, leaf buffer and lone register on a nearby
 net whose arrival puts its registers on that aim. After the tree stage 98% of
 the registers arrive within 125 ps of one another (run record "Unit clock tree balance and first route").
+A sink that no net in reach clocks late enough then gets buffer stages in
+front of its clock pin, measured one at a time, until it is within 20 ps
+of its aim. Sinks with port registers below them aim at the port
+registers' own mean, since sign-off holds those to 50 ps of it. The
+repair after the tree leaves the clock buffers alone (run record "Delay
+stages for early clock sinks").
 
 Budgets
 -------

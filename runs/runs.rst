@@ -381,3 +381,83 @@ counts the router's markers after detailed routing.
      - not reported
      - 9
      - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - ``make signoff`` from an empty build folder at commit 8f7f3b6, sign-off figures read from its report (not repeated here)
+     - -47.4
+     - -175.6 (func, SS)
+     - -26.0
+     - not reported
+     - not reported
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - tree stage, delay step aimed at the balancing's target (not kept); the flow's own report, both corners in one session
+     - -47.1
+     - -2,147.9
+     - -46.4
+     - not run
+     - not run
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - tree stage, delay step aimed at the port registers' mean, repair free to swap clock buffers (not kept); the flow's own report
+     - -75.3
+     - -5,728.0
+     - -51.6
+     - not run
+     - not run
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - tree stage, flow 67d3c6f (delay step aimed at the port mean, clock buffers held); the flow's own report
+     - -43.2
+     - -1,194.7
+     - -51.3
+     - not run
+     - not run
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - global route after its repair, flow 67d3c6f; the flow's own report
+     - -8.3
+     - -12.9
+     - -38.3
+     - 0
+     - not run
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - repair on the routed estimate and full global route, flow 67d3c6f; the flow's own report
+     - -48.3
+     - -1,379.8
+     - -26.7
+     - 0
+     - not run
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - detailed routing and slew stage, flow 67d3c6f; the flow's own report, both corners in one session
+     - -71.3
+     - -819.3
+     - -54.8 (FF)
+     - 0
+     - 1
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - ECO stage's one-corner tables on the routed top, flow 67d3c6f, sign-off constraints, flow extraction; port skew 75.9 ps at SS (7 over), 45.1 at TT; ECO stopped unfinished
+     - -84.0
+     - not computed
+     - -54.8 (FF, func and shift)
+     - 0
+     - 1
+     - 832.9 x 386.1 um

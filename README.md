@@ -13,36 +13,40 @@ all.
 
 ![bm25_unit of RTL de7675f, routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
 
-**Status: the partition is signed off, the top is not.** The RTL of
-commit 04dc5a8 moves the partition's collars onto the synchronized mode
-that starts and stops its BIST engine, so that a run cut short by
-`mbist_mode` counts no read that never reached a macro (run record
-"Collars on the partition's synchronized mode"). The partition was built
-again with the flow of 81d9329, and the top has been laid out again on
-its views through its ECO, but not signed off.
+**Status: the partition is signed off, the top is not.** The RTL is that
+of commit 04dc5a8, whose partition collars follow the synchronized mode
+that starts and stops the BIST engine (run record "Collars on the
+partition's synchronized mode").
 
-- `bm25_part`, RTL 04dc5a8, flow 81d9329: **SIGNOFF PASS**, 27 checks,
+- `bm25_part`, RTL 04dc5a8, flow 81d9329: **SIGNOFF PASS**, 28 checks,
   setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
-  25.7 ps at SS, 53.2% routed utilization.
-- `bm25_unit` on RTL 04dc5a8: laid out on the new partition's views
-  through its ECO (0 router markers) and its trim round, which left 9
-  router markers between four nets and `u_part2`'s west edge; sign-off
-  and flat timing have not run. The trim round's
-  one-corner tables and plan predict port skew of 85.8 ps at SS and
-  57.9 ps at TT against the limit of 50 ps, and setup down to -48.8 ps at
-  SS, so this top is not expected to pass. The early port registers are
-  the slice's head and skid registers behind 21 of its 75 clock gates,
-  which the tree stage left up to 86 ps early (run record "Collars on the
-  partition's synchronized mode", section Top). The top of RTL 6e57f0f
-  was routed through its ECO on the earlier partition and never finished.
-- The last top that reached sign-off is on RTL de7675f with the flow of
-  commit f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps at SS,
-  hold +1.4 ps at FF, port skew 27.6 ps at SS, clock slew 47.3 ps at TT,
-  open on four router markers on `scan_out[12]` and 17 scan enable pins
-  over the slew limit at FF, and failed on `levels` (run record "Rebuild
-  for the partition outline, the south test pins and the merge keys"). Its
-  databases were on the machine that this one replaced. The figures in
-  the table below that name the top come from that run.
+  25.7 ps at SS, 53.2% routed utilization. Its rebuild from an empty build
+  folder on this machine gave the same figures.
+- `bm25_unit`, RTL 04dc5a8, flow 8f7f3b6: `make signoff` from an empty
+  build folder fails the top on setup (-47.4 ps at SS), hold (-26.0 ps at
+  worst), port skew (67.6 ps at SS, 71 of 1,215 port registers over the
+  limit of 50 ps) and the record, as `signoff/pending` lists (run record
+  "Delay stages for early clock sinks"). The early port registers are the
+  slice's head and skid registers, behind clock gates that the tree stage
+  left up to 86 ps early.
+- `bm25_unit` with the current flow, whose tree stage delays the sinks
+  left early and holds the clock buffers during its repair: detailed
+  routing of the top of RTL 04dc5a8 ends with one router marker (M3
+  spacing between `VDD` and a slice clock net). The ECO's one-corner
+  tables on it read port skew of 75.9 ps at SS (7 port registers of
+  `u_root` over the limit), 45.1 ps at TT and 32.1 ps at FF, setup
+  -84.0 ps at SS and hold -54.8 ps at FF, against 86.3 ps (303 over),
+  58.6 ps, 39.9 ps, -104.5 ps and -54.8 ps on the top of 8f7f3b6's flow
+  (run record "Delay stages for early clock sinks"). The ECO stage was started on
+  it and stopped unfinished at landing. The trim round, the final stage
+  and sign-off of this top have not run.
+- The last top signed off with every figure read is on RTL de7675f with
+  the flow of f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps
+  at SS, hold +1.4 ps at FF, port skew 27.6 ps at SS, open on four router
+  markers and 17 scan enable pins over the slew limit at FF, and failed
+  on `levels` (run record "Rebuild for the partition outline, the south
+  test pins and the merge keys"). The table below gives its figures where
+  no top of RTL 04dc5a8 has one.
 
 The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
@@ -50,9 +54,11 @@ reasons that `doc/plan.rst` lists.
 ## Targets and results
 
 Partition figures are from the sign-off run of the partition of RTL
-04dc5a8 built with the flow of 81d9329. Top figures, and flat timing, are
-from the sign-off runs of the top on the RTL of de7675f (flow f24b1ed, trim
-round included), on the machine before this one. Bench figures are from
+04dc5a8 built with the flow of 81d9329. The top's clock rows are from
+`make signoff` at commit 8f7f3b6 from an empty build folder, read from
+its report and not repeated here. The other top figures, and flat timing,
+are from the sign-off runs of the top on the RTL of de7675f (flow f24b1ed,
+trim round included), on an earlier machine. Bench figures are from
 the RTL of 04dc5a8. Rows that say otherwise name their run. Timing at both levels
 is extracted, at SS for setup and at SS, TT and FF for hold. All are with
 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
@@ -61,12 +67,12 @@ estimates) and the specification's uncertainty.
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func) | sign-off run, flow 81d9329 |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup +9.0 ps at SS (`s_axis_tdata[410]` into `u_slice`), hold +1.4 ps at FF, in every mode | sign-off `slack` |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -47.4 ps at SS (`u_slice/out_data[522]` into a head clock gate's enable), hold -8.2 ps at SS, -14.1 ps at TT (`s_axis_tdata[193]` into `u_slice/skid_data[517]`), -26.0 ps at worst | sign-off `slack`, RTL 04dc5a8, flow 8f7f3b6 |
 | timing in every mode, flat, extracted | no violation | setup -3.7 ps (func and bist, slow, 9 endpoints, 8 inside `u_part6`), hold -3.8 ps (fast, every mode, inside `u_part6`) | `scripts/flat_timing.tcl` on the same databases |
 | SRAM path setup slack, flat extracted | at least 25 ps | 147.0 ps | `scripts/flat_timing.tcl` |
 | static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.6 mW | sign-off `ir` |
 | static IR drop, partition | 1.0% | 0.34% (2.4 mV), with 3 mW on each SRAM | sign-off `ir`, flow 81d9329 |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 47.3 ps; port registers within 27.6 ps of their mean at SS, 20.5 at TT, 17.6 at FF | sign-off `clocks` |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | port registers within 67.6 ps of their mean at SS, 71 of 1,215 over | sign-off `clocks`, RTL 04dc5a8, flow 8f7f3b6 |
 | clock tree, `bm25_part` | slew at most 60 ps at typical, port registers within 50 ps | 47.9 ps; port registers within 25.7 ps of their mean at SS | sign-off run, flow 81d9329 |
 | data pin slew | 320 ps | partition passes (269.7 ps at SS); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
@@ -96,30 +102,29 @@ estimates) and the specification's uncertainty.
 
 ## What is open
 
-- The top of RTL 04dc5a8 is not signed off. Its trim round predicts
-  port skew over the limit at SS and TT: the tree stage's balancing moves
-  a sink only onto a net in reach and has no step that delays a sink left
-  early, so 21 clock gates of the slice stay 49 to 86 ps early, and the
-  repair after the tree sized their launch paths for that early clock
-  (one starts at an `INVx1` on 15 loads, 165 ps of slew). The ECO and the
-  trim round cannot stage the worst gates without breaking those paths.
-  The tree stage needs such a step, and the top a new build from its tree
-  stage. Until it is signed off, `signoff/pending` keeps the misses of the
-  last top run (RTL de7675f).
-- Routing at the top: the last run left four router markers on
-  `scan_out[12]`, where the trim round's spacing rule made its route jog
-  on M6 to within 5 nm of `u_part2`'s obstruction (run record "Rebuild for the partition outline, the south test pins and the merge keys").
-  The trim round now routes nets left with markers a second time without
-  the rule, after a first routing of at most 12 passes. That pass has not
-  yet run on any top.
-- Data slew at the top: the scan enable net `net5891` (111 loads behind a
-  `BUFx24`) read 335.5 ps at FF in the last run, 17 pins over the 320 ps
-  limit, while the flow read 253.3 ps on it before the trim round's
-  routing. The trim round now splits every scan enable net of over 90
-  loads whatever its slew reads. On the new top it split 14 nets of 90 to
-  122 loads into `BUFx12f` groups, 9 of them scan enable nets that its
-  slew report alone would have left; whether the pins now pass at FF is
-  for the sign-off run.
+- The top of RTL 04dc5a8 is not signed off. Built with the flow of
+  8f7f3b6, it misses setup, hold and port skew at sign-off, as
+  `signoff/pending` lists. The tree stage now delays the sinks that its
+  balancing leaves early and holds the clock buffers during its repair.
+  On the routed top of that flow the slice's port registers lie within 9 ps
+  before and 30 ps after the port registers' mean at SS, and 7 port
+  registers of `u_root`, up to 75.9 ps early, are the only ones over the
+  limit. The ECO stages whole blocks and leaves them to the trim round's
+  clock stages by pin. The ECO's result, the trim round and sign-off of this top have not run.
+  Until they have, `signoff/pending` keeps the misses read on the top of
+  8f7f3b6's flow.
+- Routing at the top: on the top of 8f7f3b6's flow, the trim round left 9
+  router markers between the nets `scan_out[31]`, `net23567`, `net548`
+  and `trim_slew_0_net26408` and `u_part2`'s obstruction along its west
+  edge, after a first routing capped at 12 passes and a second routing of
+  those nets without the spacing rule. Why these nets run so close to the
+  obstruction has not been traced.
+- Data slew at the top: the last figure at FF is from the top of RTL
+  de7675f, 17 scan enable pins over the 320 ps limit on one net of 111
+  loads, up to 335.5 ps. The trim round splits every scan enable net of
+  over 90 loads. On the top of 8f7f3b6's flow it split 14 nets of 90 to
+  122 loads into `BUFx12f` groups. No slew figure of a top of RTL 04dc5a8
+  has been read here.
 - Flat timing on the last top missed by 3.7 ps of setup (9 endpoints, 8
   inside `u_part6` and one BIST status path from `u_part5` into
   `u_root/stage_data`) and by 3.8 ps of hold inside `u_part6` at the bank
@@ -145,10 +150,6 @@ estimates) and the specification's uncertainty.
   engines stop there rests on the RTL and the done and fail checks.
 - The bench runs take 48 to 52 s in all, over the 40 s that the sign-off
   command notes as slowing its gate-level and mutant checks.
-- Port clock skew (27.6 ps at SS, limit 50) rests on the clock stages of
-  the ECO and the trim round. On the top of RTL 309238f the tree stage
-  left `u_reset/rst_n_stage` on a net of the trunk, and the tree stage is
-  unchanged.
 - 22 setup endpoints of the ECO stage's first tables start at partition
   BIST status pins, which are static in the functional mode and are timed.
   The ECO repaired them. Cutting them would need an assertion in the
@@ -181,11 +182,10 @@ estimates) and the specification's uncertainty.
   from the ec1313b build was not separated. The unit's views write the
   same all-register mean as their `.latency` figure, since the search from
   the ports reaches nearly every flop through the scan enable tree.
-- `make signoff` has not run as one command from an empty build. On the
-  new machine the partition was built from an empty build folder with
-  `make part-final part-abstract` and signed off with `make signoff-part
-  SIGNOFF_ARGS=--record`; the top's last full sign-off ran on the machine
-  before it, with `make -o signoff-part signoff-unit signoff-own`.
+- `make signoff` from an empty build folder at commit 8f7f3b6 signs off
+  the partition and fails the top as listed above. On this machine the
+  partition was rebuilt from an empty build folder with `make part-final`
+  and signed off with `make signoff-part`.
 - The top's repair stage after global routing logs a failed repair step
   and goes on (`flow/unit/reroute.tcl`), so a tool error there shows only
   in its log and in the next stage's figures.
