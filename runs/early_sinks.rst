@@ -159,15 +159,118 @@ registers span 110 ps, so the ECO, which moves a whole block at once,
 leaves them to the trim round's clock stages by pin.
 The ECO planned no clock stage, took 66 hold buffers off failing setup
 paths, sent 74 cells on 16 paths to their SLVT twins and gave 1,027
-endpoints 2,218 hold buffers. Its edits and detailed routing were started
-and stopped unfinished at landing.
+endpoints 2,218 hold buffers.
 
 .. image:: bm25_unit_early_sinks.png
    :alt: bm25_unit of RTL 04dc5a8 with the flow of 67d3c6f after detailed routing, cells by kind
 
-Not run
--------
+ECO, trim round and final stage
+-------------------------------
 
-The ECO's result, the trim round, the final stage, sign-off, flat timing
-and the crossing check of this top have not run. The top's record figures
-stay those of RTL de7675f until a sign-off run with ``--record``.
+The ECO's detailed routing took 73 minutes at 14 threads (20.7 GB at its
+peak) and ended without a marker. The trim round's tables on its result
+read port skew of 74.9 ps at SS (the same seven ``u_root`` registers
+over), 44.2 ps at TT and 30.2 ps at FF, setup -27.1 ps at SS
+(``u_slice/out_data[519]``) and hold -28.4 ps at SS, -23.3 ps at FF, at
+``u_root/stage_data[45]``.
+
+.. code-block:: text
+
+   trim plan: 7 clock pins delayed by 16 stages, 7 registers
+     3 stages ahead of u_root/node_credit[0]$_SDFF_PP0_/CLK
+     2 stages ahead of u_root/node_credit[1]$_SDFF_PP0_/CLK
+     3 stages ahead of u_root/packet_sent$_SDFF_PP0_/CLK
+     2 stages ahead of u_root/u_queue/valid[0]$_SDFF_PP0_/CLK
+     ... valid[1] to valid[3], 2 stages each
+     SS port skew predicted 44.0 ps (68.6 ps at the stage's shortest delay), 7 over
+     25 hold buffers taken off, 4 resized; 14 paths predicted under 10 ps, worst 1.6 ps
+     hold short: u_root/stage_data[17]$_DFF_P_/D needs 1 buffers, setup room 27.9 ps
+     hold short: u_root/stage_data[2]$_DFF_P_/D needs 2 buffers, setup room 57.0 ps
+     hold short: u_root/stage_data[46]$_DFF_P_/D needs 1 buffers, setup room 27.9 ps
+     hold short: u_root/stage_data[47]$_DFF_P_/D needs 1 buffers, setup room 29.7 ps
+     hold short: u_root/stage_data[8]$_DFF_P_/D needs 2 buffers, setup room 25.9 ps
+     hold short: u_root/u_queue/valid[2]$_SDFF_PP0_/D needs 2 buffers, setup room 12.1 ps
+     hold: 194 endpoints get 199 buffers
+
+The round also split 9 scan enable nets of over 90 loads, buffered 11
+clock sinks over 90 ps at SS and put 131 south test nets on the spacing
+rule. Its first detailed routing took 123 minutes and left five markers:
+four on M6 between ``scan_out[16]`` and ``u_part3``'s obstruction at
+x = 629.42 um, and one on M3 between ``net550`` and ``u_part2``'s at
+(432.83, 152.82). The second routing of those two nets without the
+spacing rule redid the whole design's first pass (59 minutes) and kept
+the same five markers. The flow's own report after the round reads
+-3.4 ps of setup (TNS -6.8 ps) and -18.2 ps of hold. The final stage took
+5 minutes.
+
+.. image:: bm25_unit_early_sinks_final.png
+   :alt: bm25_unit of RTL 04dc5a8 with the flow of 67d3c6f after the final stage, M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan
+
+The picture is drawn from the final GDS by ``scripts/gds_picture.py`` with
+M4 to M9.
+
+Sign-off
+--------
+
+``make -o signoff-part signoff-unit signoff-own SIGNOFF_ARGS=--record``
+at commit 0572b0f on the final stage's result:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bm25_unit (not signed off): 25 passed; failed: routing, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+   slack: setup/func/SS: -0.003398 ns (at least 0), u_slice/out_data[522]$_DFF_P_/QN to u_slice/u_head_gate/u_icg_7/ENA; 4 of 19578 endpoints miss, by 0.006822 ns in all
+   slack: hold/func/FF: -0.018177 ns (at least 0), g_upper_node[6].u_node/out_valid$_SDFF_PP0_/QN to u_root/stage_data[46]$_DFF_P_/D; 11 of 19576 endpoints miss, by 0.05565 ns in all
+   clocks: port_skew/func/SS/clk: 0.043751 ns (at most 0.05), u_reset/rst_n_stage$_DFF_P_/CLK at 0.7056, mean 0.6618; 0 of 1215 port registers over
+   clocks: slew/func/TT: 28.129 ps (at most 60); 0 of 7935 pins over
+   electrical: slew/func/SS: 0 pins over; worst g_column[1].u_spine/_684_/Y 0.3038 ns (at most 0.32)
+   drc: the deck ran on 656 of the die's 3276 windows; 0 judged, 252787 markers in 17 stock rules
+
+``routing``, ``clocks``, ``electrical`` and ``record`` failed only on
+their pending rows, under which nothing failed any more; those rows are
+removed. Hold at TT and SS misses by 11.8 and 8.7 ps on the same
+endpoint. The run wrote the top's figures to ``runs/signoff.csv``
+(22 figures, among them 190 excepted endpoints, 22 exceptions and hold
+-18.2 ps). The crossing check passed, and so did LVS, IR drop (1.77%,
+12.4 mV at 549.3 mW), gate-level runs, the RTL comparison and mutants.
+The project's own checks passed the scan shift simulation, the reset
+X-check, both floorplan checks and the power sources, and failed flat
+timing.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on the same databases (both netlists, the
+partition's extraction on each copy):
+
+.. code-block:: text
+
+   flat_timing func slow: setup -4.4 ps, hold -8.7 ps sram 168.4 ps, FAIL (setup, hold)
+   flat_timing func fast: setup 220.7 ps, hold -18.2 ps sram 436.1 ps, FAIL (hold)
+   flat_timing shift slow: setup 4488.8 ps, hold -8.7 ps, FAIL (hold)
+   flat_timing shift fast: setup 4861.5 ps, hold -18.2 ps, FAIL (hold)
+   flat_timing bist slow: setup -4.4 ps, hold -8.7 ps, FAIL (setup, hold)
+   flat_timing bist fast: setup 220.7 ps, hold -18.2 ps, FAIL (hold)
+
+The top's own misses come back flat with the same figures. Inside the
+partitions, two hold paths of ``u_part6`` at FF (``g_bank[5].u_bank``,
+``read_word[19]`` and ``read_word[20]`` into ``scan_score[3]`` and
+``scan_score[4]``) miss by 1.9 ps, where the partition alone passes hold
+at FF with +6.5 ps in func.
+
+Open
+----
+
+- Hold at ``u_root/stage_data[46]`` (and ``[8]``, ``[2]``, which the
+  trim plan also listed as short of setup room): the short path of
+  ``[46]`` runs from
+  ``g_upper_node[6].u_node/out_valid`` through an ``INVx2`` of 22 loads
+  into one input of the ``AO32`` ahead of D, while its setup path comes
+  through another input. The trim round buffers at the register's D pin
+  only, so the setup room at D (27.9 ps at SS) barred the buffer. A
+  buffer on the short path's own gate input has not been tried.
+- Setup at the head clock gates' enables from ``u_slice/out_data[522]``
+  (-3.4 ps at SS) is below the trim plan's prediction of +1.6 ps.
+- The trim round's second routing reran the whole design for two nets
+  and cleared none of their five markers; the markers are the router's
+  own, against the partitions' abstract obstructions, and sign-off's
+  routing check passed.

@@ -454,10 +454,40 @@ counts the router's markers after detailed routing.
    * - :doc:`early_sinks`
      - ``bm25_unit``
      - 04dc5a8
-     - ECO stage's one-corner tables on the routed top, flow 67d3c6f, sign-off constraints, flow extraction; port skew 75.9 ps at SS (7 over), 45.1 at TT; ECO stopped unfinished
+     - ECO stage's one-corner tables on the routed top, flow 67d3c6f, sign-off constraints, flow extraction; port skew 75.9 ps at SS (7 over), 45.1 at TT
      - -84.0
      - not computed
      - -54.8 (FF, func and shift)
      - 0
      - 1
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - trim round's one-corner tables on the ECO's routed result, flow 67d3c6f; port skew 74.9 ps at SS (7 over), 44.2 at TT
+     - -27.1
+     - not computed
+     - -28.4 (SS)
+     - 0
+     - 0
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - trim round, flow 67d3c6f; the flow's own report, both corners in one session
+     - -3.4
+     - -6.8
+     - -18.2
+     - 0
+     - 5
+     - 832.9 x 386.1 um
+   * - :doc:`early_sinks`
+     - ``bm25_unit``
+     - 04dc5a8
+     - sign-off run at commit 0572b0f with ``--record``; SIGNOFF FAIL on ``slack`` and on stale pending rows; port skew 43.8 ps at SS
+     - -3.4
+     - -6.8 (func, SS)
+     - -18.2 (FF)
+     - 0
+     - routing check passed
      - 832.9 x 386.1 um

@@ -11,9 +11,9 @@ all.
 
 ![bm25_part of RTL 04dc5a8 routed with the flow of 81d9329, M4 blue, M5 green, M6 red](runs/bm25_part_collar_mode.png)
 
-![bm25_unit of RTL de7675f, routed after its ECO and trim round, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_rebuild.png)
+![bm25_unit of RTL 04dc5a8 with the flow of 67d3c6f, after its ECO, trim round and final stage, with eight bm25_part instances: M4 blue, M5 green, M6 red, M7 orange, M8 purple, M9 cyan](runs/bm25_unit_early_sinks_final.png)
 
-**Status: the partition is signed off, the top is not.** The RTL is that
+**Status: the partition is signed off, the top is not: it misses setup by 3.4 ps and hold by 18.2 ps.** The RTL is that
 of commit 04dc5a8, whose partition collars follow the synchronized mode
 that starts and stops the BIST engine (run record "Collars on the
 partition's synchronized mode").
@@ -22,31 +22,16 @@ partition's synchronized mode").
   setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func), port skew
   25.7 ps at SS, 53.2% routed utilization. Its rebuild from an empty build
   folder on this machine gave the same figures.
-- `bm25_unit`, RTL 04dc5a8, flow 8f7f3b6: `make signoff` from an empty
-  build folder fails the top on setup (-47.4 ps at SS), hold (-26.0 ps at
-  worst), port skew (67.6 ps at SS, 71 of 1,215 port registers over the
-  limit of 50 ps) and the record, as `signoff/pending` lists (run record
-  "Delay stages for early clock sinks"). The early port registers are the
-  slice's head and skid registers, behind clock gates that the tree stage
-  left up to 86 ps early.
-- `bm25_unit` with the current flow, whose tree stage delays the sinks
-  left early and holds the clock buffers during its repair: detailed
-  routing of the top of RTL 04dc5a8 ends with one router marker (M3
-  spacing between `VDD` and a slice clock net). The ECO's one-corner
-  tables on it read port skew of 75.9 ps at SS (7 port registers of
-  `u_root` over the limit), 45.1 ps at TT and 32.1 ps at FF, setup
-  -84.0 ps at SS and hold -54.8 ps at FF, against 86.3 ps (303 over),
-  58.6 ps, 39.9 ps, -104.5 ps and -54.8 ps on the top of 8f7f3b6's flow
-  (run record "Delay stages for early clock sinks"). The ECO stage was started on
-  it and stopped unfinished at landing. The trim round, the final stage
-  and sign-off of this top have not run.
-- The last top signed off with every figure read is on RTL de7675f with
-  the flow of f24b1ed: **SIGNOFF FAIL**, 26 checks passed, setup +9.0 ps
-  at SS, hold +1.4 ps at FF, port skew 27.6 ps at SS, open on four router
-  markers and 17 scan enable pins over the slew limit at FF, and failed
-  on `levels` (run record "Rebuild for the partition outline, the south
-  test pins and the merge keys"). The table below gives its figures where
-  no top of RTL 04dc5a8 has one.
+- `bm25_unit`, RTL 04dc5a8, flow 67d3c6f: **SIGNOFF FAIL** in the run at commit
+  0572b0f, on `slack` and on pending rows with nothing left under them,
+  which are now removed; the top's one real miss is `slack`, which `signoff/pending` lists: setup -3.4 ps at SS
+  (4 endpoints, from `u_slice/out_data[522]` into head clock gate
+  enables) and hold -18.2 ps at FF, -11.8 ps at TT and -8.7 ps at SS at
+  `u_root/stage_data[46]` (11 endpoints at FF). Port skew, clock slew, data
+  slew, routing, crossings, LVS, IR drop and the other checks pass
+  (run record "Delay stages for early clock sinks"). Flat timing fails
+  on the same two paths and on two hold paths inside `u_part6` at FF
+  (-1.9 ps).
 
 The RTL was frozen at commit be7a1a5 and has changed since with the
 reasons that `doc/plan.rst` lists.
@@ -54,12 +39,9 @@ reasons that `doc/plan.rst` lists.
 ## Targets and results
 
 Partition figures are from the sign-off run of the partition of RTL
-04dc5a8 built with the flow of 81d9329. The top's clock rows are from
-`make signoff` at commit 8f7f3b6 from an empty build folder, read from
-its report and not repeated here. The other top figures, and flat timing,
-are from the sign-off runs of the top on the RTL of de7675f (flow f24b1ed,
-trim round included), on an earlier machine. Bench figures are from
-the RTL of 04dc5a8. Rows that say otherwise name their run. Timing at both levels
+04dc5a8 built with the flow of 81d9329. Top figures, and flat timing, are
+from the sign-off run of the top of RTL 04dc5a8 built with the flow of
+67d3c6f (ECO, trim round and final stage included) at commit 0572b0f. Bench figures are from the RTL of 04dc5a8. Rows that say otherwise name their run. Timing at both levels
 is extracted, at SS for setup and at SS, TT and FF for hold. All are with
 5% OCV, 10% on the typical-only SRAM views (so SRAM figures are
 estimates) and the specification's uncertainty.
@@ -67,14 +49,14 @@ estimates) and the specification's uncertainty.
 | target | limit | result | from |
 |---|---|---|---|
 | clock, `bm25_part` | 1.0 GHz, no negative slack | setup +17.6 ps, hold +4.9 ps (shift, FF; +6.5 ps in func) | sign-off run, flow 81d9329 |
-| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -47.4 ps at SS (`u_slice/out_data[522]` into a head clock gate's enable), hold -8.2 ps at SS, -14.1 ps at TT (`s_axis_tdata[193]` into `u_slice/skid_data[517]`), -26.0 ps at worst | sign-off `slack`, RTL 04dc5a8, flow 8f7f3b6 |
-| timing in every mode, flat, extracted | no violation | setup -3.7 ps (func and bist, slow, 9 endpoints, 8 inside `u_part6`), hold -3.8 ps (fast, every mode, inside `u_part6`) | `scripts/flat_timing.tcl` on the same databases |
-| SRAM path setup slack, flat extracted | at least 25 ps | 147.0 ps | `scripts/flat_timing.tcl` |
-| static IR drop, top | 2.0% | 1.77% VSS (12.4 mV at `u_part5`), 1.55% VDD, at 548.6 mW | sign-off `ir` |
+| clock, `bm25_unit` | 1.0 GHz, no negative slack | setup -3.4 ps at SS (`u_slice/out_data[522]` into head clock gate enables, 4 endpoints), hold -18.2 ps at FF, -11.8 ps at TT, -8.7 ps at SS (`u_root/stage_data[46]`) | sign-off `slack` |
+| timing in every mode, flat, extracted | no violation | setup -4.4 ps (func, slow, head clock gate enables), hold -18.2 ps (fast, every mode, `u_root/stage_data[46]`) and -1.9 ps inside `u_part6` (fast) | `scripts/flat_timing.tcl` on the same databases |
+| SRAM path setup slack, flat extracted | at least 25 ps | 168.4 ps | `scripts/flat_timing.tcl` |
+| static IR drop, top | 2.0% | 1.77% (12.4 mV) at 549.3 mW | sign-off `ir` |
 | static IR drop, partition | 1.0% | 0.34% (2.4 mV), with 3 mW on each SRAM | sign-off `ir`, flow 81d9329 |
-| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | port registers within 67.6 ps of their mean at SS, 71 of 1,215 over | sign-off `clocks`, RTL 04dc5a8, flow 8f7f3b6 |
+| clock tree, `bm25_unit` | slew at most 60 ps at typical, port registers within 50 ps | 28.1 ps; port registers within 43.8 ps of their mean at SS, none over | sign-off `clocks` |
 | clock tree, `bm25_part` | slew at most 60 ps at typical, port registers within 50 ps | 47.9 ps; port registers within 25.7 ps of their mean at SS | sign-off run, flow 81d9329 |
-| data pin slew | 320 ps | partition passes (269.7 ps at SS); top passes at SS (312.6 ps) and TT (317.6 ps), 17 pins over at FF on one scan enable net, up to 335.5 ps | sign-off `electrical` |
+| data pin slew | 320 ps | partition passes (269.7 ps at SS); top passes at SS (303.8 ps), TT (283.6 ps) and FF (288.8 ps) | sign-off `electrical` |
 | postings a cycle, uniform | at least 14 | 14.35 | bench `workload` |
 | posting latency | at most 15 cycles | 15 | bench `latency` |
 | window end, or the end of the packet ahead of it, to last result | at most 8,400 cycles | 8,361 (worst run) | bench, all runs |
@@ -84,7 +66,7 @@ estimates) and the specification's uncertainty.
 | BIST run cut short by `mbist_mode` | `mbist_done` only for a run complete by the fifth edge low, by the seventh; no read that missed its macro counted | done at edge 7 at the latest, never for the six earlier falls, no fail bit in 15 falls | bench `bist_cut` |
 | throughput model, loop as built | at least 14.3 | 14.56 | `model/cycle_model.py` |
 | partition utilization | 53% | 53.2% routed | `scripts/check_floorplan.py`, flow 81d9329 |
-| top outline and channels | as planned | pass, 833.3 x 386.1 um | `scripts/check_floorplan.py` on the routed top |
+| top outline and channels | as planned | pass, 832.9 x 386.1 um | `scripts/check_floorplan.py` on the routed top |
 | scan chains, partition | 4, within 10%, at most 2,000 | 1,700 to 1,701 | floorplan check, flow 81d9329 |
 | scan chains, top | 4 own, 32 brought out | 1,982 to 1,983 own; all 36 shift in simulation on both routed netlists | `scripts/scan_shift/scan_shift.py` |
 | four-state reset | no unknown control output | pass (RTL of 04dc5a8) | `scripts/xcheck_reset.sh` |
@@ -92,47 +74,38 @@ estimates) and the specification's uncertainty.
 | power, partition workload | none set | 66.3 mW | sign-off run, flow 81d9329 |
 | DRC, LVS, `bm25_part` | clean | pass; DRC on 60 of 300 windows, 21,526 markers of the stock classes set aside by the command | sign-off run, flow 81d9329 |
 | LVS, `bm25_unit` | clean | pass | sign-off `lvs` |
-| routing, `bm25_unit` | clean | 4 markers on `scan_out[12]` (M6 spacing and end of line against `u_part2`) | sign-off `routing` |
-| DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,451 in the 16 stock classes set aside by the command) | sign-off `drc` |
+| routing, `bm25_unit` | clean | pass (the router's own report keeps 5 markers against partition obstructions) | sign-off `routing` |
+| DRC, `bm25_unit` | clean | pass on 656 of the die's 3,276 windows, 0 markers judged (252,787 in the 17 stock classes set aside by the command) | sign-off `drc` |
 | gate-level runs, `bm25_part` | pass | pass | sign-off run, flow 81d9329 |
 | gate-level runs, `bm25_unit` | pass | pass | sign-off `gatesim` |
 | RTL against final netlist, `bm25_unit` | match | pass | sign-off `rtl` |
 | coverage, mutants | 90%, 85% and 70% caught | pass at both levels; one unit mutant survives the draw of 04dc5a8 | `make function` (CI on 81d9329), partition sign-off run |
-| cells | about 231,000 | about 471,700 (52,408 in each partition of 04dc5a8 x 8, and 52,391 at the last routed top) | routed databases |
+| cells | about 231,000 | about 473,000 (52,408 in each partition of 04dc5a8 x 8, and 53,805 placed at the top) | routed databases, sign-off `size` |
 
 ## What is open
 
-- The top of RTL 04dc5a8 is not signed off. Built with the flow of
-  8f7f3b6, it misses setup, hold and port skew at sign-off, as
-  `signoff/pending` lists. The tree stage now delays the sinks that its
-  balancing leaves early and holds the clock buffers during its repair.
-  On the routed top of that flow the slice's port registers lie within 9 ps
-  before and 30 ps after the port registers' mean at SS, and 7 port
-  registers of `u_root`, up to 75.9 ps early, are the only ones over the
-  limit. The ECO stages whole blocks and leaves them to the trim round's
-  clock stages by pin. The ECO's result, the trim round and sign-off of this top have not run.
-  Until they have, `signoff/pending` keeps the misses read on the top of
-  8f7f3b6's flow.
-- Routing at the top: on the top of 8f7f3b6's flow, the trim round left 9
-  router markers between the nets `scan_out[31]`, `net23567`, `net548`
-  and `trim_slew_0_net26408` and `u_part2`'s obstruction along its west
-  edge, after a first routing capped at 12 passes and a second routing of
-  those nets without the spacing rule. Why these nets run so close to the
-  obstruction has not been traced.
-- Data slew at the top: the last figure at FF is from the top of RTL
-  de7675f, 17 scan enable pins over the 320 ps limit on one net of 111
-  loads, up to 335.5 ps. The trim round splits every scan enable net of
-  over 90 loads. On the top of 8f7f3b6's flow it split 14 nets of 90 to
-  122 loads into `BUFx12f` groups. No slew figure of a top of RTL 04dc5a8
-  has been read here.
-- Flat timing on the last top missed by 3.7 ps of setup (9 endpoints, 8
-  inside `u_part6` and one BIST status path from `u_part5` into
-  `u_root/stage_data`) and by 3.8 ps of hold inside `u_part6` at the bank
-  SRAM's write data, about 10 ps worse than the partition alone. The
-  partition now swaps paths under 15 ps of setup to SLVT and gives its
+- The top of RTL 04dc5a8 is not signed off. With the flow of 67d3c6f it
+  misses setup by 3.4 ps at SS on four head clock gate enables and hold
+  by up to 18.2 ps at `u_root/stage_data[46]`, `[8]` and `[2]`, which
+  `signoff/pending` lists. The trim round buffers hold at a register's D
+  pin only, and those three registers lacked the setup room at D; their
+  short paths enter the gate ahead of D on their own inputs, where a
+  buffer would not touch the setup path. That has not been tried.
+- The trim round's first routing left five router markers, on
+  `scan_out[16]` against `u_part3`'s obstruction (M6) and on `net550`
+  against `u_part2`'s (M3). Its second routing of those two nets reran
+  the whole design's first pass (59 minutes) and kept all five. Sign-off's
+  `routing` check passes the top; why these nets run so close to the
+  partitions' obstructions has not been traced.
+- Flat timing of the top of 67d3c6f's flow misses by 1.9 ps of hold at
+  FF inside `u_part6` (bank 5's read word into its scan score), where
+  the partition alone passes with +6.5 ps in func. The partition's own
+  hold margin does not cover the difference between flat and partition
+  timing.
+- The partition swaps paths under 15 ps of setup to SLVT and gives its
   SRAMs' hold checks 10 ps more margin in the flow. The same 10 ps on
   every endpoint took 5,000 more hold buffers and 54.1% utilization
-  (run record "Reset entry, the BIST test pins and the partition's margins"). Neither change has been measured in flat timing.
+  (run record "Reset entry, the BIST test pins and the partition's margins").
 - `mbist_sel` has no synchronizer. Its paths to the selected fail bit's
   register are bounded to one period, which makes `mbist_sel_fail` valid
   from the third edge after a change. A simulation cannot show that
@@ -182,10 +155,14 @@ estimates) and the specification's uncertainty.
   from the ec1313b build was not separated. The unit's views write the
   same all-register mean as their `.latency` figure, since the search from
   the ports reaches nearly every flop through the scan enable tree.
-- `make signoff` from an empty build folder at commit 8f7f3b6 signs off
-  the partition and fails the top as listed above. On this machine the
-  partition was rebuilt from an empty build folder with `make part-final`
-  and signed off with `make signoff-part`.
+- `make signoff` from an empty build folder has not been run on the
+  current flow. On this machine the partition was rebuilt from an empty
+  build folder with `make part-final` and signed off with `make
+  signoff-part`; the top of 67d3c6f's flow was built stage by stage, its
+  tree, global routing and repair stages in a second build folder with the
+  same committed files and taken over by their content stamps. The top's
+  ECO and trim round took 81 and 195 minutes here; the trim round's
+  second routing alone took 59.
 - The top's repair stage after global routing logs a failed repair step
   and goes on (`flow/unit/reroute.tcl`), so a tool error there shows only
   in its log and in the next stage's figures.
