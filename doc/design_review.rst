@@ -92,9 +92,11 @@ First round
      - minor
      - The flow's SDC leaves ``scan_en`` free. Case analysis is set only in
        the sign-off SDCs.
-     - sign-off timing in ``shift`` at every corner: the rebuilt partition
-       holds +3.9 ps of hold (its worst, at FF in ``shift``) and the top of
-       RTL de7675f +1.4 ps at FF in every mode; passes
+     - sign-off timing in ``shift`` at every corner: the partition of RTL
+       04dc5a8 holds +4.9 ps of hold (its worst, at FF in ``shift``); the
+       top of RTL 04dc5a8 (flow 67d3c6f) misses hold by 18.2 ps at FF in
+       every mode at ``u_root/stage_data[46]``, a functional path with no
+       clock gate in it, as the pending list says; open at the top
    * - DR-10
      - A register right in front of the macro address makes head to write
        five cycles against a fixed four, and delays the weight read.
@@ -110,10 +112,11 @@ First round
      - minor
      - Two copies of the sub-beat register, west and east of the keep-out.
      - top placement has the two copies west and east of the keep-out, and
-       the global route of the top of RTL de7675f has no overflow on any
-       layer, so none next to the keep-out; its detailed route left four
-       router markers, all on ``scan_out[12]`` at the west edge of
-       ``u_part2``, away from the keep-out; passes
+       the global route of the top of RTL 04dc5a8 (flow 67d3c6f) has no
+       overflow on any layer, so none next to the keep-out; sign-off
+       ``routing`` passes that top, and the router's own report keeps five
+       markers on ``scan_out[16]`` and ``net550`` against partition
+       obstructions; passes
    * - DR-12
      - The cell area estimate leaves 0.081 um2 for each non-scan cell, and
        growth to routing gives 54.5 to 57.6% against 53%.
@@ -158,9 +161,12 @@ Second round
      - ``clk`` enters at the middle of the south edge, between columns 1
        and 2. Port budgets count from the mean clock arrival at the
        registers, and the port registers must sit within 50 ps of it.
-     - sign-off ``clocks`` of the top of RTL de7675f: port registers within
-       27.6 ps of their mean at SS, 20.5 ps at TT and 17.6 ps at FF, and
-       the output budgets met at every corner; passes
+     - sign-off ``clocks`` of the top of RTL 04dc5a8 (flow 67d3c6f): port
+       registers within 43.8 ps of their mean at SS, 34.7 ps at TT and
+       29.4 ps at FF; among that top's hold misses one starts at a port
+       (``m_axis_tready`` into ``u_root/u_queue/valid[2]``, -4.1 ps at FF
+       in ``shift``), a register that the trim round staged later and that
+       its plan listed as short of setup room for a hold buffer; open
    * - DR-16
      - BIST entered during a window's scan. The clear sweep after BIST
        pulses ``part_ack``, the router takes it for the window end's and

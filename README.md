@@ -86,8 +86,9 @@ estimates) and the specification's uncertainty.
 
 - The top of RTL 04dc5a8 is not signed off. With the flow of 67d3c6f it
   misses setup by 3.4 ps at SS on four head clock gate enables and hold
-  by up to 18.2 ps at `u_root/stage_data[46]`, `[8]` and `[2]`, which
-  `signoff/pending` lists. The trim round buffers hold at a register's D
+  by up to 18.2 ps at `u_root/stage_data[46]`, `[8]` and `[2]`, and by
+  4.1 ps at FF in shift from `m_axis_tready` into `u_root/u_queue/valid[2]`,
+  which the trim round clocked later; `signoff/pending` lists them. The trim round buffers hold at a register's D
   pin only, and those three registers lacked the setup room at D; their
   short paths enter the gate ahead of D on their own inputs, where a
   buffer would not touch the setup path. That has not been tried.
