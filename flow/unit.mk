@@ -301,22 +301,25 @@ $(UNIT)/5_4_eco.odb: $(UNIT)/5_4_eco.stamp | $(UNIT)/lib/.unzipped
 # trim round on the ECO's routed result
 # The same tables, taken on the ECO's extraction, and a plan of small
 # edits: clock stages for the gates still near the early limit, hold
-# buffers off or larger on the paths still short. Routed afresh like the
-# ECO.
-UNIT_TRIM_SESSION = LIB_DIR=$(UNIT)/lib LEVEL_VIEWS=$(UNIT_VIEWS) THREADS=3 ECO_MODE=$(word 1,$(subst :, ,$(1))) \
+# buffers off or larger and faster twins on the paths still short of
+# setup, and hold buffers at D or, where D lacks setup room, on the short
+# path's own pins. Routed afresh like the ECO. The tables list the pins
+# of hold paths under UNIT_TRIM_PATH_SLACK ps, the bound of their hold rows.
+UNIT_TRIM_PATH_SLACK := 100
+UNIT_TRIM_SESSION = LIB_DIR=$(UNIT)/lib LEVEL_VIEWS=$(UNIT_VIEWS) THREADS=3 ECO_PATH_SLACK=$(UNIT_TRIM_PATH_SLACK) ECO_PATH_TABLE=$(UNIT)/trim/$(subst :,_,$(1))_paths.tsv ECO_MODE=$(word 1,$(subst :, ,$(1))) \
   ECO_CORNER=$(word 2,$(subst :, ,$(1))) ECO_DB=$(UNIT)/5_4_eco.odb ECO_SPEF=$(UNIT)/5_4_eco.spef \
   ECO_TABLE=$(UNIT)/trim/$(subst :,_,$(1)).tsv $(OPENROAD) -log $(UNIT)/trim/$(subst :,_,$(1)).log flow/unit/eco_measure.tcl
 
 $(UNIT)/5_5_trim.stamp: $(UNIT)/5_4_eco.odb FORCE
-	@$(STAMP) $@ $(OPENROAD_VERSION) --text "trim $(UNIT_ECO_TABLES) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
-	  $(UNIT)/5_4_eco.odb $(UNIT)/5_4_eco.spef flow/unit/trim.tcl flow/unit/eco_measure.tcl flow/unit/trim_plan.py \
+	@$(STAMP) $@ $(OPENROAD_VERSION) --text "trim $(UNIT_ECO_TABLES) path_slack=$(UNIT_TRIM_PATH_SLACK) $(UNIT_BACKEND_SETTINGS) route_threads=$(UNIT_ROUTE_THREADS)" \
+	  $(UNIT)/5_4_eco.odb $(UNIT)/5_4_eco.spef flow/unit/trim.tcl flow/unit/eco_measure.tcl flow/unit/path_pins.tcl flow/unit/trim_plan.py \
 	  flow/unit/eco_plan.py constraints/bm25_unit_func.sdc constraints/bm25_unit_shift.sdc $(UNIT_PART_VIEWS) $(UNIT_BACKEND)
 
 $(UNIT)/5_5_trim.odb: $(UNIT)/5_5_trim.stamp | $(UNIT)/lib/.unzipped
 	rm -rf $(UNIT)/trim
 	mkdir -p $(UNIT)/trim
 	$(foreach table,$(UNIT_ECO_TABLES),($(call UNIT_TRIM_SESSION,$(table))) & ) wait
-	python3 flow/unit/trim_plan.py $(foreach table,$(UNIT_ECO_TABLES),--table $(table):$(UNIT)/trim/$(subst :,_,$(table)).tsv) \
+	python3 flow/unit/trim_plan.py $(foreach table,$(UNIT_ECO_TABLES),--table $(table):$(UNIT)/trim/$(subst :,_,$(table)).tsv --paths $(table):$(UNIT)/trim/$(subst :,_,$(table))_paths.tsv) \
 	  --out $(UNIT)/trim/plan.tcl > $(UNIT)/trim/plan.txt
 	cat $(UNIT)/trim/plan.txt
 	TRIM_PLAN=$(UNIT)/trim/plan.tcl THREADS=$(UNIT_ROUTE_THREADS) $(UNIT_TIME) $(OPENROAD) -log $(UNIT)/5_5_trim.log flow/unit/trim.tcl

@@ -188,3 +188,9 @@ foreach {side kind} {max setup min hold} {
 }
 puts $out "end"
 close $out
+
+# pins of the short hold paths, in a table of their own, for the trim
+# round only
+if {[info exists ::env(ECO_PATH_TABLE)]} {
+  source flow/unit/path_pins.tcl
+}

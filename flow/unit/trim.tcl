@@ -25,6 +25,14 @@ proc resize_buffer {name} {
 proc hold_buffers {pin count} {
   lappend ::hold_requests $pin $count
 }
+set swaps {}
+proc faster_twin {name} {
+  lappend ::swaps $name
+}
+set setup_checks {}
+proc setup_check {pin adjust} {
+  lappend ::setup_checks $pin $adjust
+}
 source $::env(TRIM_PLAN)
 
 # nets over the slew target on the ECO's extraction
@@ -113,6 +121,30 @@ foreach inst [$block getInsts] {
 }
 puts "trim: [llength $clock_slew_sinks] clock sinks over 90 ps at SS"
 
+# faster twins on the setup paths that the plan leaves under its margin
+# Same footprint, so nothing moves. The slack after the swaps is read on
+# the ECO's extraction at the slow corner, and with the plan's own
+# prediction of its clock moves and buffer edits added.
+set swapped 0
+foreach name $swaps {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    error "trim: $name ($master) has no faster twin to take"
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin eq "NULL"} {
+    error "trim: no SLVT twin of $master"
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+puts "trim: $swapped cells swapped to their SLVT twin"
+foreach {name adjust} $setup_checks {
+  set slack [get_property [get_pins $name] slack_max]
+  puts "trim: setup at $name after the swaps [format %.1f $slack] ps, predicted [format %.1f [expr {$slack + $adjust}]] ps after the round"
+}
+
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -169,7 +201,7 @@ foreach name $resizes {
 }
 puts "trim: [llength $resizes] hold buffers resized"
 
-# hold buffers where the clock stages take hold away
+# hold buffers at D, or on a short path's own pin where D lacks setup room
 set hold_count 0
 foreach {name count} $hold_requests {
   set pin [get_pins $name]

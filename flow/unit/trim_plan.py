@@ -41,11 +41,36 @@ RESIZE_FROM = r"BUFx(2|3)_"
 # worst setup path (u_root/u_queue/hold24316, 47 ps at SS).
 REMOVABLE = r"BUFx([234]|4f|6f)_"
 REMOVABLE_LOADS = 8
+# Hold slack through a cell that its faster twin may spend, ps.
+SWAP_HOLD = 5.0
+# How many pins before D a short path's hold buffer may go.
+PIN_DEPTH = 4
+
+
+def read_paths(path):
+    """The table of flow/unit/path_pins.tcl: short hold paths and pin slacks."""
+    table = {"hold_path": [], "data_pin": {}}
+    complete = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "hold_path":
+                table["hold_path"].append((fields[1], fields[2], float(fields[3]), [field for field in fields[4:] if field]))
+            elif fields[0] == "data_pin":
+                table["data_pin"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]), fields[5])
+            elif fields[0] == "end":
+                complete = True
+            else:
+                sys.exit(f"{path}:{number}: unknown row {fields[0]}")
+    if not complete or not table["data_pin"]:
+        sys.exit(f"{path}: incomplete table")
+    return table
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", action="append", required=True, help="MODE:CORNER:PATH")
+    parser.add_argument("--paths", action="append", required=True, help="MODE:CORNER:PATH of path_pins.tcl")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,6 +87,14 @@ def main():
                     cells[fields[1]] = fields[7]
                     removable[fields[1]] = (fields[5] == "0" and int(fields[6]) <= REMOVABLE_LOADS
                                             and re.match(REMOVABLE, fields[7]) is not None)
+    for entry in args.paths:
+        mode, corner, path = entry.split(":", 2)
+        if (mode, corner) not in tables:
+            sys.exit("trim plan: path pins of %s %s without its table" % (mode, corner))
+        tables[(mode, corner)].update(read_paths(path))
+    for key, table in tables.items():
+        if "data_pin" not in table:
+            sys.exit("trim plan: no path pins for %s %s" % key)
     main_tables = {corner: tables[("func", corner)] for corner in ("SS", "TT", "FF")}
     slow = main_tables["SS"]
     gates = next(table["gate"] for table in tables.values() if table["gate"])
@@ -189,6 +222,40 @@ def main():
     for end, predicted, buffers in sorted(failing, key=lambda item: item[1]):
         print("    short: %s %.1f ps" % (end, predicted))
 
+    # 3b. faster twins on the paths that still miss the margin
+    # The head clock gates' enables from u_slice/out_data[522] were left at
+    # a predicted 1.6 ps and read -3.4 ps in sign-off (run record "Delay
+    # stages for early clock sinks"): the plan's setup prediction is out by
+    # about 5 ps, so no path under the margin is left as it is. The faster
+    # twin has the same footprint. Registers, clock gates, hold buffers and
+    # the partitions keep their cells, and a cell swaps only where the hold
+    # slack through each of its pins keeps SWAP_HOLD above the hold margin
+    # in every table: the twin also shortens the hold paths through it.
+    masters = {}
+    cell_holds = {}
+    for key, table in tables.items():
+        for pin, (direction, setup, hold, master) in table["data_pin"].items():
+            cell = register(pin)
+            masters[cell] = master
+            cell_holds[cell] = min(cell_holds.get(cell, math.inf), hold)
+    swaps = set()
+    swap_ends = {}
+    for end, predicted, buffers in failing:
+        for cell in slow["setup_cells"].get(end, []):
+            if "$_" in cell or "hold" in cell or re.fullmatch(r"u_part\d+", cell) or cell in swaps:
+                continue
+            master = masters.get(cell, "")
+            if not re.search(r"_ASAP7_75t_[RL]$", master) or re.match(r"(SDF|DFF|ICG)", master):
+                continue
+            worst = cell_holds.get(cell, -math.inf)
+            if worst < HOLD_MARGIN + SWAP_HOLD:
+                print("    kept %s on %s: hold through it %.1f ps" % (cell, end, worst))
+                continue
+            swaps.add(cell)
+        if end in slow["pin"]:
+            swap_ends[end] = predicted - slow["pin"][end][0]
+    print("  %d cells on %d paths under %.0f ps go to the SLVT twin" % (len(swaps), len(failing), SETUP_MARGIN))
+
     # 4. hold where the clock stages leave it short
     need = collections.defaultdict(float)
     for (mode, corner), table in tables.items():
@@ -197,13 +264,62 @@ def main():
             if predicted < HOLD_MARGIN:
                 need[end] = max(need[end], math.ceil((HOLD_MARGIN - predicted) / HOLD_BUFFER[corner]))
     added = {}
+    no_room = []
     for end, wanted in sorted(need.items()):
         setup = slow["pin"].get(end, (math.inf, math.inf))[0] + clock_move("SS", end, STAGE_LOW)
         if "/" not in end or setup - wanted * HOLD_BUFFER["SS"] < SETUP_MARGIN:
-            print("    hold short: %s needs %d buffers, setup room %.1f ps" % (end, wanted, setup))
+            no_room.append((end, wanted, setup))
             continue
         added[end] = wanted
-    print("  hold: %d endpoints get %d buffers" % (len(added), sum(added.values())))
+    print("  hold: %d endpoints get %d buffers at D, %d lack setup room there" % (
+        len(added), sum(added.values()), len(no_room)))
+
+    # 4b. hold on the short path's own pins where D lacks setup room
+    # A buffer at D delays the setup path too. On u_root/stage_data the short
+    # path is the select, which enters the AO32 ahead of D on its own input,
+    # while the setup path comes through another one. A buffer on a pin
+    # nearer the start delays only the paths through that pin, so it goes on
+    # the pin nearest D whose worst setup slack at SS keeps the margin after
+    # it. Each short path of the endpoint, up to four of each table, is
+    # mended in turn, counting the delays that earlier choices put on it.
+    delays = collections.Counter(added)
+    short = []
+    for end, wanted, setup in no_room:
+        paths = []
+        for (mode, corner), table in tables.items():
+            for path_end, start, slack, pins in table["hold_path"]:
+                if path_end != end:
+                    continue
+                predicted = slack - clock_move(corner, end, STAGE_HIGH) + clock_move(corner, start, STAGE_LOW)
+                if predicted < HOLD_MARGIN:
+                    paths.append((HOLD_MARGIN - predicted, corner, start, pins))
+        if not paths:
+            short.append("%s: no pins of its short path in the tables" % end)
+            continue
+        for deficit, corner, start, pins in sorted(paths, key=lambda item: -item[0]):
+            covered = sum(delays[pin] for pin in pins) * HOLD_BUFFER[corner]
+            if covered >= deficit:
+                continue
+            chosen = None
+            for pin in reversed([pin for pin in pins if pin != end][-PIN_DEPTH:]):
+                if pin not in slow["data_pin"] or slow["data_pin"][pin][0] != "input":
+                    continue
+                count = delays[pin] + math.ceil((deficit - covered) / HOLD_BUFFER[corner])
+                if slow["data_pin"][pin][1] - count * HOLD_BUFFER["SS"] >= SETUP_MARGIN:
+                    chosen = (pin, count)
+                    break
+            if chosen is None:
+                short.append("%s from %s: %.1f ps short at %s, no pin of the last %d with setup room" % (
+                    end, start, deficit - covered, corner, PIN_DEPTH))
+                continue
+            delays[chosen[0]] = chosen[1]
+    on_paths = {pin: count for pin, count in delays.items() if pin not in added}
+    print("  hold: %d pins on short paths get %d buffers" % (len(on_paths), sum(on_paths.values())))
+    for pin, count in sorted(on_paths.items()):
+        print("    %d at %s (setup %.1f ps at SS)" % (count, pin, slow["data_pin"][pin][1]))
+    for line in short:
+        print("    hold short: " + line)
+    added = dict(delays)
 
     with open(args.out, "w") as handle:
         handle.write("# trim plan, written by flow/unit/trim_plan.py\n")
@@ -213,6 +329,10 @@ def main():
             handle.write("remove_buffer {%s}\n" % buffer)
         for buffer in sorted(resized):
             handle.write("resize_buffer {%s}\n" % buffer)
+        for cell in sorted(swaps):
+            handle.write("faster_twin {%s}\n" % cell)
+        for end, adjust in sorted(swap_ends.items()):
+            handle.write("setup_check {%s} %.2f\n" % (end, adjust))
         for end, wanted in sorted(added.items()):
             handle.write("hold_buffers {%s} %d\n" % (end, wanted))
 
