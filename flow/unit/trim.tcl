@@ -8,6 +8,10 @@ load_level $build/5_4_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+proc timing_name {name} {
+  string map {\\ ""} $name
+}
+
 # plan
 set clock_requests {}
 set removals {}
@@ -30,8 +34,8 @@ proc faster_twin {name} {
   lappend ::swaps $name
 }
 set setup_checks {}
-proc setup_check {pin adjust} {
-  lappend ::setup_checks $pin $adjust
+proc setup_check {pin adjust target} {
+  lappend ::setup_checks $pin $adjust $target
 }
 source $::env(TRIM_PLAN)
 
@@ -140,7 +144,7 @@ foreach name $swaps {
   incr swapped
 }
 puts "trim: $swapped cells swapped to their SLVT twin"
-foreach {name adjust} $setup_checks {
+foreach {name adjust target} $setup_checks {
   set slack [get_property [get_pins $name] slack_max]
   puts "trim: setup at $name after the swaps [format %.1f $slack] ps, predicted [format %.1f [expr {$slack + $adjust}]] ps after the round"
 }
@@ -150,6 +154,90 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# drive strength on the endpoints still under the plan's margin
+# Where the twins leave an endpoint's slack, with the plan's predicted
+# clock moves and buffer edits, under the plan's margin, each cell of its
+# worst path tries the other drive strengths of its function at SLVT on
+# the ECO's extraction. The change that gains the endpoint most stays, if
+# hold through the cell keeps LEVEL_ECO_HOLD_MARGIN, until the endpoint
+# meets the margin or no change gains 0.5 ps. The cells change size, so
+# they are legalized below with the new ones.
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.+?)x(p[0-9]+|[0-9]+(p[0-9]+)?f?)_ASAP7_75t_SL$} [$master getName] -> function]} {
+      dict lappend families $function $master
+    }
+  }
+}
+proc hold_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [timing_name "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+  }
+  return $worst
+}
+set sized 0
+foreach {name adjust target} $setup_checks {
+  set end_pin [get_pins $name]
+  for {set round 0} {$round < 20} {incr round} {
+    set slack [get_property $end_pin slack_max]
+    if {$slack + $adjust >= $target} {
+      break
+    }
+    set path [lindex [find_timing_paths -to $end_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    set insts {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master] || [string match *hold* [$inst getName]]
+          || ![regexp {^(.+?)x(p[0-9]+|[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} $master -> function]
+          || ![dict exists $families $function]} {
+        continue
+      }
+      lappend insts $inst
+    }
+    set best ""
+    set best_slack [expr {$slack + 0.5}]
+    foreach inst $insts {
+      set master [$inst getMaster]
+      regexp {^(.+?)x(p[0-9]+|[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> function
+      foreach candidate [dict get $families $function] {
+        if {$candidate eq $master} {
+          continue
+        }
+        $inst swapMaster $candidate
+        set trial [get_property $end_pin slack_max]
+        set hold [hold_through $inst]
+        $inst swapMaster $master
+        if {$trial > $best_slack && $hold >= $::env(LEVEL_ECO_HOLD_MARGIN)} {
+          set best [list $inst $candidate]
+          set best_slack $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "trim: no drive strength gains 0.5 ps at $name, [format %.1f $slack] ps"
+      break
+    }
+    lassign $best inst candidate
+    puts "trim: [$inst getName] [[$inst getMaster] getName] to [$candidate getName], $name [format %.1f $slack] to [format %.1f $best_slack] ps"
+    $inst swapMaster $candidate
+    incr sized
+  }
+  set slack [get_property $end_pin slack_max]
+  puts "trim: setup at $name [format %.1f $slack] ps on the ECO's extraction, predicted [format %.1f [expr {$slack + $adjust}]] ps after the round, margin $target ps"
+}
+puts "trim: $sized cells resized for setup"
+
 global_route -start_incremental
 
 # clock stages, one BUFx2 beside each pin
@@ -259,9 +347,6 @@ puts "trim: [llength $south_nets] south test nets on the spacing rule"
 # beside a BUFx16f that drove 177 um to one load, it left that load at
 # 322.5 ps (run record "Rebuild for the partition outline, the south test pins and the merge keys"). A net with many loads gets a BUFx12f for
 # each group of up to 24 loads, placed at the group's centre.
-proc timing_name {name} {
-  string map {\\ ""} $name
-}
 proc location_of {object} {
   set box [$object getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -401,6 +486,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental -guide_file $build/5_5_trim.guide
+
+# A trial of the plan and the edits ends here with TRIM_TRIAL set, and
+# writes no database of the stage.
+if {[info exists ::env(TRIM_TRIAL)]} {
+  report_stage $build/trim/trial_timing.rpt
+  puts "trim: trial ends before detailed routing"
+  exit
+}
 
 set wires 0
 foreach net [$block getNets] {

@@ -332,7 +332,7 @@ def main():
         for cell in sorted(swaps):
             handle.write("faster_twin {%s}\n" % cell)
         for end, adjust in sorted(swap_ends.items()):
-            handle.write("setup_check {%s} %.2f\n" % (end, adjust))
+            handle.write("setup_check {%s} %.2f %.1f\n" % (end, adjust, SETUP_MARGIN))
         for end, wanted in sorted(added.items()):
             handle.write("hold_buffers {%s} %d\n" % (end, wanted))
 
