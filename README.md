@@ -88,10 +88,18 @@ estimates) and the specification's uncertainty.
   misses setup by 3.4 ps at SS on four head clock gate enables and hold
   by up to 18.2 ps at `u_root/stage_data[46]`, `[8]` and `[2]`, and by
   4.1 ps at FF in shift from `m_axis_tready` into `u_root/u_queue/valid[2]`,
-  which the trim round clocked later; `signoff/pending` lists them. The trim round buffers hold at a register's D
-  pin only, and those three registers lacked the setup room at D; their
-  short paths enter the gate ahead of D on their own inputs, where a
-  buffer would not touch the setup path. That has not been tried.
+  which the trim round clocked later; `signoff/pending` lists them. That
+  trim round buffered hold at a register's D pin only, and those
+  registers lacked the setup room at D; it also left setup paths under
+  its 10 ps margin as they were.
+- The current flow's trim round carries the mend: where D lacks setup
+  room, the hold delay goes on the short path's own pin nearest D that
+  has the setup room, such as its input of the gate ahead of D; cells on
+  setup paths still under the margin take their SLVT twin, and then the
+  drive strength that gains the endpoint most. No layout of the current
+  flow has finished yet, so the top's figures in this README are those of
+  the flow of 67d3c6f. The mend's plan has run on synthetic tables only;
+  neither the plan nor the round's edits have run on a routed top.
 - The trim round's first routing left five router markers, on
   `scan_out[16]` against `u_part3`'s obstruction (M6) and on `net550`
   against `u_part2`'s (M3). Its second routing of those two nets reran
@@ -200,7 +208,7 @@ the project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make part-final` | partition: synthesis, floorplan, scan, power grid, placement, clock tree, routing, extraction, GDS |
 | `make unit-final` | top: partition views from the routed partition, then the same stages with eight partition instances, the ECO stage, the trim round and the final stage |
 | `make unit-eco` | top: timing tables one mode and corner a session, the ECO plan, the edits and detailed routing afresh on the routed top (in the chain to the final stage) |
-| `make unit-trim` | top: the same tables on the ECO's result, a plan of small edits (clock stages by gate, hold buffers off or enlarged) and detailed routing afresh (in the chain to the final stage) |
+| `make unit-trim` | top: the same tables on the ECO's result with the pins of every hold path under 100 ps, a plan of small edits (clock stages by gate, hold buffers off or enlarged, SLVT twins and then drive strengths on setup paths under the 10 ps margin, hold buffers at D or, where D lacks setup room, on the short path's own pin) and detailed routing afresh (in the chain to the final stage) |
 | `make signoff` | both levels to GDS, then `signoff run` at both levels and the project's own checks (flat timing, scan shift, four-state reset, floorplan, bump array) side by side; `SIGNOFF_ARGS=--record` records the figures |
 | `make scan-shift` | scan shift simulation through the placed partition's chains |
 | `make model-test` | reference model self-test and cycle model |
