@@ -165,13 +165,19 @@ estimates) and the specification's uncertainty.
   same all-register mean as their `.latency` figure, since the search from
   the ports reaches nearly every flop through the scan enable tree.
 - `make signoff` from an empty build folder has not been run on the
-  current flow. On this machine the partition was rebuilt from an empty
+  current flow. The partition of 81d9329's flow was rebuilt from an empty
   build folder with `make part-final` and signed off with `make
   signoff-part`; the top of 67d3c6f's flow was built stage by stage, its
   tree, global routing and repair stages in a second build folder with the
-  same committed files and taken over by their content stamps. The top's
-  ECO and trim round took 81 and 195 minutes here; the trim round's
-  second routing alone took 59.
+  same committed files and taken over by their content stamps. On that
+  machine the top's detailed routing took 81 minutes, and its ECO and trim
+  round 81 and 195 (the trim round's second routing alone 59). A rebuild
+  from an empty build folder at commit 2730680, on a machine of the same
+  kind, took about 115 minutes for the partition; the top's detailed
+  routing there had run 145 minutes and three passes (13,522, 1,798 and
+  1,350 markers) when it was stopped, so the chain from an empty build
+  folder to the top's sign-off takes over ten hours. That rebuild gives
+  no figures in this README.
 - The top's repair stage after global routing logs a failed repair step
   and goes on (`flow/unit/reroute.tcl`), so a tool error there shows only
   in its log and in the next stage's figures.
